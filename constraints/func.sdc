@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# func.sdc  Functional mode
+# ----------------------------------------------------------------------
+
+source constraints/clocks_func.tcl
+
+# Clock muxes pass each domain's own pad
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+# MBIST idle at the pin; the register start stays timed
+set_case_analysis 0 [get_ports bist_start]
+
+source constraints/io_load.tcl
+source constraints/io_bus.tcl
+source constraints/io_spi.tcl
+source constraints/io_async.tcl
+source constraints/crossings.tcl
+source constraints/derate.tcl
