@@ -44,7 +44,6 @@ module mayfly_core (
   logic clk_line;
   logic clk_spi;
   logic rst_core_n;
-  logic rst_line_n;
   logic rst_spi_n;
   logic rst_ing_core_n;
   logic rst_ing_line_n;
@@ -70,7 +69,6 @@ module mayfly_core (
     .clk_line        (clk_line),
     .clk_spi         (clk_spi),
     .rst_core_n      (rst_core_n),
-    .rst_line_n      (rst_line_n),
     .rst_spi_n       (rst_spi_n),
     .rst_ing_core_n  (rst_ing_core_n),
     .rst_ing_line_n  (rst_ing_line_n),

@@ -1,0 +1,434 @@
+// ----------------------------------------------------------------------
+// regs.sv  Host registers, alarms, counters and interrupt
+// ----------------------------------------------------------------------
+
+module regs #(
+  parameter int TRIBS      = 84,
+  parameter int TRIBS_TU12 = 63
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        host_req,
+  input  logic        host_we,
+  input  logic [14:0] host_addr,
+  input  logic [15:0] host_wdata,
+  output logic        host_ack,
+  output logic [15:0] host_rdata,
+  input  logic        host_read_done,
+  input  logic [14:0] host_read_done_addr,
+
+  output logic        cm_host_req,
+  output logic        cm_host_we,
+  output logic [10:0] cm_host_addr,
+  output logic [15:0] cm_host_wdata,
+  input  logic        cm_host_ack,
+  input  logic [15:0] cm_host_rdata,
+
+  output logic        cfg_tu12,
+  output logic        cfg_ds1_esf,
+  output logic        cfg_e1_crc4,
+  output logic        cfg_e1_cas,
+  output logic [7:0]  cfg_idle_byte,
+  output logic [3:0]  cfg_idle_sig,
+
+  output logic        soft_reset_core,
+  output logic        soft_reset_line,
+  output logic        soft_reset_spi,
+  output logic        bist_start_reg,
+
+  input  logic        mem_busy,
+  input  logic        init_busy,
+  input  logic        bist_running,
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic [3:0]  bist_fail_macro,
+
+  input  logic        ing_parity_error,
+  input  logic        ing_overflow,
+  input  logic        path_los,
+  input  logic [2:0]  path_lop,
+  input  logic [2:0]  path_ais,
+  input  logic        path_ptr_event,
+  input  logic        vt_valid,
+  input  logic [6:0]  vt_trib,
+  input  logic        vt_lop,
+  input  logic        vt_ais,
+  input  logic        vt_ptr_event,
+  input  logic        frm_status_valid,
+  input  logic [6:0]  frm_status_trib,
+  input  logic        frm_lof,
+  input  logic        frm_crc_error,
+  input  logic        sig_status_valid,
+  input  logic [6:0]  sig_status_trib,
+  input  logic        sig_lomf,
+  input  logic        egr_realign,
+
+  output logic        irq_n,
+  output logic        alarm_los,
+  output logic        alarm_lop,
+  output logic        alarm_ais,
+  output logic        alarm_lof,
+  output logic        alarm_lomf
+);
+
+  // ====================================================================
+  // Register map
+  // ====================================================================
+
+  localparam logic [14:0] ADDR_ID            = 15'h0000;
+  localparam logic [14:0] ADDR_CONTROL       = 15'h0001;
+  localparam logic [14:0] ADDR_RESET         = 15'h0002;
+  localparam logic [14:0] ADDR_STATUS        = 15'h0003;
+  localparam logic [14:0] ADDR_BIST_STATUS   = 15'h0004;
+  localparam logic [14:0] ADDR_IDLE_CODE     = 15'h0005;
+  localparam logic [14:0] ADDR_ALARM         = 15'h0010;
+  localparam logic [14:0] ADDR_ALARM_EVENT   = 15'h0011;
+  localparam logic [14:0] ADDR_IRQ_ENABLE    = 15'h0012;
+  localparam logic [14:0] ADDR_PARITY_COUNT  = 15'h0013;
+  localparam logic [14:0] ADDR_CRC_COUNT     = 15'h0014;
+  localparam logic [14:0] ADDR_POINTER_COUNT = 15'h0015;
+  localparam logic [14:0] ADDR_PATH_STATUS   = 15'h0020;
+  localparam logic [7:0]  PAGE_TRIB_STATUS   = 8'h02;
+  localparam logic [3:0]  PAGE_CONNECTION    = 4'h1;
+
+  localparam logic [15:0] DEVICE_ID          = 16'h4D59;
+  localparam logic [11:0] IDLE_CODE_RESET    = 12'h07F;
+  localparam logic [15:0] BUSY_DATA          = 16'hFFFF;
+
+  // ====================================================================
+  // Access control
+  // ====================================================================
+
+  logic start;
+  logic is_connection;
+  logic is_trib;
+  logic served;
+  logic write_served;
+
+  assign start         = host_req & ~host_ack & ~cm_host_req;
+  assign is_connection = (host_addr[14:11] == PAGE_CONNECTION);
+  assign is_trib       = (host_addr[14:7] == PAGE_TRIB_STATUS);
+  assign served        = start & ~mem_busy;
+  assign write_served  = served & host_we;
+
+  logic write_control;
+  logic write_reset;
+  logic write_idle;
+  logic write_event;
+  logic write_enable;
+
+  assign write_control = write_served & (host_addr == ADDR_CONTROL);
+  assign write_reset   = write_served & (host_addr == ADDR_RESET);
+  assign write_idle    = write_served & (host_addr == ADDR_IDLE_CODE);
+  assign write_event   = write_served & (host_addr == ADDR_ALARM_EVENT);
+  assign write_enable  = write_served & (host_addr == ADDR_IRQ_ENABLE);
+
+  // ====================================================================
+  // Configuration
+  // ====================================================================
+
+  logic [11:0] idle_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tu12    <= 1'b0;
+      cfg_ds1_esf <= 1'b0;
+      cfg_e1_crc4 <= 1'b0;
+      cfg_e1_cas  <= 1'b0;
+      idle_code   <= IDLE_CODE_RESET;
+    end else begin
+      if (write_control) begin
+        cfg_tu12    <= host_wdata[0];
+        cfg_ds1_esf <= host_wdata[1];
+        cfg_e1_crc4 <= host_wdata[2];
+        cfg_e1_cas  <= host_wdata[3];
+      end
+      if (write_idle) begin
+        idle_code   <= host_wdata[11:0];
+      end
+    end
+  end
+
+  assign cfg_idle_byte = idle_code[7:0];
+  assign cfg_idle_sig  = idle_code[11:8];
+
+  // Self-clearing command bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start_reg  <= 1'b0;
+      soft_reset_core <= 1'b0;
+      soft_reset_line <= 1'b0;
+      soft_reset_spi  <= 1'b0;
+    end else begin
+      bist_start_reg  <= write_control & host_wdata[4];
+      soft_reset_core <= write_reset & host_wdata[0];
+      soft_reset_line <= write_reset & host_wdata[1];
+      soft_reset_spi  <= write_reset & host_wdata[2];
+    end
+  end
+
+  // ====================================================================
+  // Tributary status
+  // ====================================================================
+
+  logic [TRIBS-1:0] trib_lop;
+  logic [TRIBS-1:0] trib_ais;
+  logic [TRIBS-1:0] trib_lof;
+  logic [TRIBS-1:0] trib_lomf;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trib_lop  <= '0;
+      trib_ais  <= '0;
+      trib_lof  <= '0;
+      trib_lomf <= '0;
+    end else begin
+      for (int t = 0; t < TRIBS; t++) begin
+        if (vt_valid && (vt_trib == 7'(t))) begin
+          trib_lop[t] <= vt_lop;
+          trib_ais[t] <= vt_ais;
+        end
+        if (frm_status_valid && (frm_status_trib == 7'(t))) begin
+          trib_lof[t] <= frm_lof;
+        end
+        if (sig_status_valid && (sig_status_trib == 7'(t))) begin
+          trib_lomf[t] <= sig_lomf;
+        end
+      end
+    end
+  end
+
+  // Tributaries in use
+  logic [TRIBS-1:0] in_use;
+
+  always_comb begin
+    for (int t = 0; t < TRIBS; t++) begin
+      in_use[t] = ~cfg_tu12 | (t < TRIBS_TU12);
+    end
+  end
+
+  // ====================================================================
+  // Alarms and events
+  // ====================================================================
+
+  logic [4:0] alarm_state;
+  logic [4:0] alarm_prev;
+  logic [4:0] alarm_rise;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarm_state <= '0;
+      alarm_prev  <= '0;
+    end else begin
+      alarm_state[0] <= path_los;
+      alarm_state[1] <= (|path_lop) | (|(trib_lop & in_use));
+      alarm_state[2] <= (|path_ais) | (|(trib_ais & in_use));
+      alarm_state[3] <= |(trib_lof & in_use);
+      alarm_state[4] <= |(trib_lomf & in_use);
+      alarm_prev     <= alarm_state;
+    end
+  end
+
+  assign alarm_rise = alarm_state & ~alarm_prev;
+
+  assign alarm_los  = alarm_state[0];
+  assign alarm_lop  = alarm_state[1];
+  assign alarm_ais  = alarm_state[2];
+  assign alarm_lof  = alarm_state[3];
+  assign alarm_lomf = alarm_state[4];
+
+  logic [1:0] line_event;
+  logic [6:0] event_set;
+
+  assign line_event = {ing_overflow, egr_realign};
+  assign event_set  = {line_event, alarm_rise};
+
+  // ALARM_EVENT, write one to clear, and the event wins
+  logic [6:0] alarm_event;
+  logic [6:0] irq_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alarm_event <= '0;
+      irq_enable  <= '0;
+      irq_n       <= 1'b1;
+    end else begin
+      if (write_event) begin
+        alarm_event <= (alarm_event & ~host_wdata[6:0]) | event_set;
+      end else begin
+        alarm_event <= alarm_event | event_set;
+      end
+      if (write_enable) begin
+        irq_enable <= host_wdata[6:0];
+      end
+      irq_n <= ~|(alarm_event & irq_enable);
+    end
+  end
+
+  // ====================================================================
+  // Clear on read
+  // ====================================================================
+
+  // A read records what it returned. The read-complete strobe of that
+  // register then removes exactly that, so anything counted or raised
+  // after the capture stays for the next read.
+  logic        done_alarm;
+  logic        done_parity;
+  logic        done_crc;
+  logic        done_pointer;
+  logic        read_alarm;
+  logic        read_counter;
+  logic [15:0] read_value;
+  logic [15:0] returned;
+  logic        returned_valid;
+  logic [1:0]  armed;
+  logic [1:0]  alarm_sticky;
+
+  assign done_alarm   = host_read_done & (host_read_done_addr == ADDR_ALARM);
+  assign done_parity  = host_read_done & (host_read_done_addr == ADDR_PARITY_COUNT) & returned_valid;
+  assign done_crc     = host_read_done & (host_read_done_addr == ADDR_CRC_COUNT) & returned_valid;
+  assign done_pointer = host_read_done & (host_read_done_addr == ADDR_POINTER_COUNT) & returned_valid;
+
+  assign read_alarm   = start & ~host_we & (host_addr == ADDR_ALARM);
+  assign read_counter = (host_addr == ADDR_PARITY_COUNT) |
+                        (host_addr == ADDR_CRC_COUNT) |
+                        (host_addr == ADDR_POINTER_COUNT);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned       <= '0;
+      returned_valid <= 1'b0;
+    end else if (start & ~host_we) begin
+      returned       <= read_value;
+      returned_valid <= ~mem_busy & read_counter;
+    end
+  end
+
+  // ALARM event bits 5 and 6
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed        <= '0;
+      alarm_sticky <= '0;
+    end else begin
+      if (read_alarm) begin
+        armed <= mem_busy ? 2'b00 : (alarm_sticky & ~line_event);
+      end else if (done_alarm) begin
+        armed <= '0;
+      end else begin
+        armed <= armed & ~line_event;
+      end
+
+      if (done_alarm) begin
+        alarm_sticky <= (alarm_sticky & ~armed) | line_event;
+      end else begin
+        alarm_sticky <= alarm_sticky | line_event;
+      end
+    end
+  end
+
+  // Counters
+  logic [15:0] parity_count;
+  logic [15:0] crc_count;
+  logic [15:0] pointer_count;
+  logic        parity_event;
+  logic        crc_event;
+  logic [1:0]  pointer_events;
+
+  assign parity_event   = ing_parity_error;
+  assign crc_event      = frm_status_valid & frm_crc_error;
+  assign pointer_events = {1'b0, path_ptr_event} + {1'b0, vt_valid & vt_ptr_event};
+
+  function automatic logic [15:0] count_next(
+    input logic [15:0] count,
+    input logic        clear,
+    input logic [15:0] taken,
+    input logic [1:0]  events
+  );
+    logic [15:0] kept;
+    logic [16:0] sum;
+    kept = clear ? (count - taken) : count;
+    sum  = {1'b0, kept} + {15'b0, events};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_count  <= '0;
+      crc_count     <= '0;
+      pointer_count <= '0;
+    end else begin
+      parity_count  <= count_next(parity_count, done_parity, returned, {1'b0, parity_event});
+      crc_count     <= count_next(crc_count, done_crc, returned, {1'b0, crc_event});
+      pointer_count <= count_next(pointer_count, done_pointer, returned, pointer_events);
+    end
+  end
+
+  // ====================================================================
+  // Read data
+  // ====================================================================
+
+  logic [6:0] trib_index;
+  logic [3:0] trib_status;
+
+  assign trib_index = host_addr[6:0];
+
+  always_comb begin
+    trib_status = '0;
+    for (int t = 0; t < TRIBS; t++) begin
+      if (trib_index == 7'(t)) begin
+        trib_status = {trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]} & {4{in_use[t]}};
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = '0;
+    case (host_addr)
+      ADDR_ID            : read_value = DEVICE_ID;
+      ADDR_CONTROL       : read_value = {12'b0, cfg_e1_cas, cfg_e1_crc4, cfg_ds1_esf, cfg_tu12};
+      ADDR_STATUS        : read_value = {12'b0, bist_fail, bist_done, bist_running, init_busy};
+      ADDR_BIST_STATUS   : read_value = {11'b0, bist_fail, bist_fail_macro};
+      ADDR_IDLE_CODE     : read_value = {4'b0, idle_code};
+      ADDR_ALARM         : read_value = {9'b0, alarm_sticky, alarm_state};
+      ADDR_ALARM_EVENT   : read_value = {9'b0, alarm_event};
+      ADDR_IRQ_ENABLE    : read_value = {9'b0, irq_enable};
+      ADDR_PARITY_COUNT  : read_value = parity_count;
+      ADDR_CRC_COUNT     : read_value = crc_count;
+      ADDR_POINTER_COUNT : read_value = pointer_count;
+      ADDR_PATH_STATUS   : read_value = {7'b0, path_los, 1'b0, path_ais, 1'b0, path_lop};
+      default            : read_value = is_trib ? {12'b0, trib_status} : 16'h0000;
+    endcase
+  end
+
+  // ====================================================================
+  // Host handshake and connection memory access
+  // ====================================================================
+
+  assign cm_host_we    = host_we;
+  assign cm_host_addr  = host_addr[10:0];
+  assign cm_host_wdata = {3'b0, host_wdata[12:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cm_host_req <= 1'b0;
+      host_ack    <= 1'b0;
+      host_rdata  <= '0;
+    end else begin
+      host_ack <= 1'b0;
+      if (cm_host_req) begin
+        if (cm_host_ack) begin
+          cm_host_req <= 1'b0;
+          host_ack    <= 1'b1;
+          host_rdata  <= cm_host_rdata;
+        end
+      end else if (served & is_connection) begin
+        cm_host_req <= 1'b1;
+      end else if (start) begin
+        host_ack    <= 1'b1;
+        host_rdata  <= mem_busy ? BUSY_DATA : read_value;
+      end
+    end
+  end
+
+endmodule
