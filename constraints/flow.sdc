@@ -7,7 +7,7 @@ source constraints/clocks_func.tcl
 # Clock muxes pass each domain's own pad
 set_case_analysis 0 [get_ports test_mode]
 
-source constraints/io_load.tcl
+source constraints/io_board.tcl
 source constraints/io_bus.tcl
 source constraints/io_spi.tcl
 source constraints/io_async.tcl
@@ -20,7 +20,8 @@ source constraints/derate.tcl
 set_input_delay -clock clk_core -max 2.0 [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.5 [get_ports scan_en]
 
-# bist_start is synchronized in the core like rst_n, so it gets the same
-# bound and no hold check.
+# bist_start is free here too. The core synchronizes it like rst_n, so it
+# gets the same bound of one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports bist_start]
+# No clock launches bist_start, so it has no hold check
 set_false_path -hold -from [get_ports bist_start]

@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------
 
 # rst_n is asserted asynchronously and released through a synchronizer
-# per domain. Bound its spread to one core period and drop the hold check,
-# because no clock launches it.
+# per domain. Its spread is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# No clock launches rst_n, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]
 
-# The status pins are sampled by software or a board LED, not by a clock.
-# Bound them to one core period so that each group changes together.
+# The status pins are read by software or drive a board LED, not a clock.
+# Each group is bounded to one core period so that it changes together.
 set_max_delay $core_period -ignore_clock_latency -to $status_outputs
+# No clock captures the status pins, so they have no hold check
 set_false_path -hold -to $status_outputs

@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 # March test started from the pin
 set_case_analysis 1 [get_ports bist_start]
 
-source constraints/io_load.tcl
+source constraints/io_board.tcl
 source constraints/io_bus.tcl
 source constraints/io_spi.tcl
 source constraints/io_async.tcl

@@ -9,7 +9,7 @@ set_case_analysis 1 [get_ports test_mode]
 # MBIST held idle while shifting
 set_case_analysis 0 [get_ports bist_start]
 
-source constraints/io_load.tcl
+source constraints/io_board.tcl
 source constraints/io_scan.tcl
 source constraints/io_async.tcl
 source constraints/derate.tcl

@@ -6,9 +6,10 @@ export DESIGN_NAME     = mayfly_tsi
 export DESIGN_NICKNAME = mayfly_tsi
 export PLATFORM        = ihp-sg13g2
 
-export VERILOG_FILES      ?= $(sort $(wildcard rtl/*.sv))
-export SYNTH_HDL_FRONTEND  = slang
-export SDC_FILE            = constraints/flow.sdc
+# Sources as sign-off reads them
+export VERILOG_FILES     ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = constraints/flow.sdc
 
 # Kit views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -33,13 +34,14 @@ export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 export CORNERS   = slow fast
 
 # Synthesis
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_keep.tcl)
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8573
 export REMOVE_ABC_BUFFERS     = 1
 
 # Pads are instantiated by hand, so ABC must never take one as a buffer.
-export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Pad cells sit between every port and the core
 export DONT_BUFFER_PORTS = 1

@@ -6,7 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set io_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
-set build_dir    $::env(BUILD_DIR)
+set build_dir    $::env(FLOW_BUILD_DIR)
 
 set_thread_count $::env(NUM_CORES)
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module frm_bank #(
-  parameter int FRAME_CANDIDATES = 8
+  parameter int FRAME_CANDIDATES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
