@@ -36,28 +36,42 @@ spares: $(FLOW_BUILD_DIR)/6_spares.odb
 place: $(FLOW_BUILD_DIR)/7_place.odb
 
 # ORFS stops after Yosys; the project's stages take over from its netlist
-$(SYNTH_NETLIST): $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth_keep.tcl
+# Stages depend on the content of their inputs, through stamps
+STAMPS = $(FLOW_BUILD_DIR)/stamps
+STAGE_INPUTS = flow/setup.tcl flow/config.mk $(wildcard constraints/*)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.stamp: FORCE
+	@scripts/stamp $@ $(VERILOG_FILES) $(SDC_FILE) flow/config.mk flow/synth_keep.tcl
+
+$(STAMPS)/%.stamp: FORCE
+	@scripts/stamp $@ flow/$*.tcl $(STAGE_INPUTS) $(STAMP_EXTRA_$*)
+
+STAMP_EXTRA_floorplan = scripts/gen_pad_ring.py
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.stamp
 	$(ORFS) synth
 	mkdir -p $(FLOW_BUILD_DIR)
 	cp $(ORFS_NETLIST) $@
 
-$(FLOW_BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/setup.tcl scripts/gen_pad_ring.py \
-                                   $(wildcard constraints/*)
+$(FLOW_BUILD_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.stamp
 	$(call RUN_STAGE,floorplan)
 
-$(FLOW_BUILD_DIR)/3_scan.odb: $(FLOW_BUILD_DIR)/2_floorplan.odb flow/scan.tcl
+$(FLOW_BUILD_DIR)/3_scan.odb: $(FLOW_BUILD_DIR)/2_floorplan.odb $(STAMPS)/scan.stamp
 	$(call RUN_STAGE,scan)
 
-$(FLOW_BUILD_DIR)/4_pdn.odb: $(FLOW_BUILD_DIR)/3_scan.odb flow/pdn.tcl
+$(FLOW_BUILD_DIR)/4_pdn.odb: $(FLOW_BUILD_DIR)/3_scan.odb $(STAMPS)/pdn.stamp
 	$(call RUN_STAGE,pdn)
 
-$(FLOW_BUILD_DIR)/5_global_place.odb: $(FLOW_BUILD_DIR)/4_pdn.odb flow/global_place.tcl
+$(FLOW_BUILD_DIR)/5_global_place.odb: $(FLOW_BUILD_DIR)/4_pdn.odb $(STAMPS)/global_place.stamp
 	$(call RUN_STAGE,global_place)
 
-$(FLOW_BUILD_DIR)/6_spares.odb: $(FLOW_BUILD_DIR)/5_global_place.odb flow/spares.tcl
+$(FLOW_BUILD_DIR)/6_spares.odb: $(FLOW_BUILD_DIR)/5_global_place.odb $(STAMPS)/spares.stamp
 	$(call RUN_STAGE,spares)
 
-$(FLOW_BUILD_DIR)/7_place.odb: $(FLOW_BUILD_DIR)/6_spares.odb flow/place.tcl
+$(FLOW_BUILD_DIR)/7_place.odb: $(FLOW_BUILD_DIR)/6_spares.odb $(STAMPS)/place.stamp
 	$(call RUN_STAGE,place)
 
 flow-clean:

@@ -87,7 +87,7 @@ for {set row 0} {$row < $rows} {incr row} {
       $tie setLocation $px $py
       $tie setPlacementStatus PLACED
       lappend members $tie
-      set net [odb::dbNet_create $block ${prefix}_tie[expr {$first / 8}]]
+      set net [odb::dbNet_create $block ${prefix}_tie[expr {$first / 8}]_lo]
       [$tie findITerm L_LO] connect $net
       foreach load [lrange $loads $first [expr {$first + 7}]] {
         $load connect $net

@@ -98,10 +98,38 @@ modes     = ["shift"]
 output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------
+# Scan inserted at layout
+# ----------------------------------------------------------------------
+
+# The egress bus outputs are left out of ports on purpose: with test_mode
+# held low their multiplexers pass the functional data, so they are still
+# compared.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_en", "rx_data*"]
+stage  = "layout"
+reason = "Scan flops are swapped in before the power grid and stitched after detailed placement. scan_en now drives every scan enable, and rx_data feeds the chain heads."
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another. Each is open while the launching tree's clock is low, so the next tree's flop keeps half a period of hold in shift."
+
+# ----------------------------------------------------------------------
+# Crossings in test modes
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "In test mode every reset synchronizer is bypassed, so rst_n reaches each flop's reset straight from the pin. The tester holds it high while shifting."
+
+# ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
 
 [files]
 synth = "build/mayfly_tsi/synth.v"
-odb   = "build/mayfly_tsi/7_place.odb"
+odb   = "build/mayfly_tsi/final.odb"
 gds   = "build/mayfly_tsi/final.gds"
