@@ -5,6 +5,13 @@
 include = "signoff/mayfly_tsi.limits.toml"
 design  = "design.json"
 
+# A flat 2.2 mm die with 14 macros: every tool gets three times its time-out
+patience = 3
+
+# Layout stage, chosen with -D stage=NAME
+[vars]
+stage = "final"
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
@@ -116,6 +123,143 @@ names  = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from one clock tree to another. Each is open while the launching tree's clock is low, so the next tree's flop keeps half a period of hold in shift."
 
 # ----------------------------------------------------------------------
+# Crossings in func and mbist
+# ----------------------------------------------------------------------
+
+# Ingress FIFO pointers and events
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ing_if.write_gray", "u_core.u_ing_if.write_bin[4]"]
+to     = ["u_core.u_ing_if.g_write_gray_sync*"]
+reason = "The ingress FIFO's 5-bit Gray write pointer enters the core, each bit through its own sync_2ff. The top Gray bit equals the top bit of the binary count, so synthesis keeps write_bin[4] as the flop for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ing_if.read_gray"]
+to     = ["u_core.u_ing_if.g_read_gray_sync*"]
+reason = "The ingress FIFO's 5-bit Gray read pointer enters the line domain, each bit through its own sync_2ff, for the full flag."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ing_if.read_ready"]
+to     = ["u_core.u_ing_if.u_read_ready_sync*"]
+reason = "The reader's release level enters the line domain through a sync_2ff, so the writer starts only after the reader is out of reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ing_if.overflow_toggle"]
+to     = ["u_core.u_ing_if.u_overflow_sync*"]
+reason = "Each dropped byte toggles a line-domain flop, which enters the core through a sync_2ff and is turned into a one-cycle strobe by an edge detector."
+
+# Egress FIFO pointers and events
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_egr_if.write_gray", "u_core.u_egr_if.write_pointer[5]"]
+to     = ["u_core.u_egr_if.g_write_sync*"]
+reason = "The egress FIFO's 6-bit Gray write pointer enters the line domain, each bit through its own sync_2ff. The top Gray bit equals the top bit of the binary pointer, so synthesis keeps write_pointer[5] as the flop for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_egr_if.read_gray"]
+to     = ["u_core.u_egr_if.g_read_sync*"]
+reason = "The egress FIFO's 6-bit Gray read pointer enters the core, each bit through its own sync_2ff, and is decoded after the second stage for the fill level."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_egr_if.reader_live"]
+to     = ["u_core.u_egr_if.u_live_sync*"]
+reason = "The reader's release level enters the core through a sync_2ff, so the mapper is told ready only after the line side is out of reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_egr_if.realign_toggle"]
+to     = ["u_core.u_egr_if.u_realign_sync*"]
+reason = "Each realign event toggles a line-domain flop, which enters the core through a sync_2ff and is turned into a one-cycle strobe by an edge detector."
+
+# SPI bridge handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_if.req_spi"]
+to     = ["u_core.u_spi_if.u_req_sync*"]
+reason = "Request level of the four-phase host handshake, from the SPI domain into the core through a sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_if.ack_core"]
+to     = ["u_core.u_spi_if.u_ack_sync*"]
+reason = "Acknowledge level of the four-phase host handshake, from the core into the SPI domain through a sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_if.done_spi"]
+to     = ["u_core.u_spi_if.u_done_sync*"]
+reason = "Read-complete level of the second four-phase handshake, from the SPI domain into the core through a sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_if.done_ack_core"]
+to     = ["u_core.u_spi_if.u_done_ack_sync*"]
+reason = "Acknowledge of the read-complete handshake, from the core into the SPI domain through a sync_2ff."
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_crg.u_cs_sync*"]
+modes  = ["func", "mbist"]
+reason = "spi_cs_n is sampled in the core domain through a sync_2ff, so that the SPI-domain reset is released only while the chip select is high."
+
+# Data held behind a synchronized qualifier
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_ing_if.fifo_mem"]
+to       = ["u_core.u_ing_if.ing_byte", "u_core.u_ing_if.ing_c1", "u_core.u_ing_if.ing_parity_error"]
+gated_by = ["u_core.u_ing_if.g_write_gray_sync*"]
+reason   = "Ingress FIFO words written in the line domain. The core loads the head entry only while the synchronized write pointer shows it written, and the writer does not reuse the entry until the read pointer has passed back through its own synchronizers."
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_egr_if.entry"]
+to       = ["u_core.u_egr_if.tx_data", "u_core.u_egr_if.tx_parity", "u_core.u_egr_if.tx_spe", "u_core.u_egr_if.tx_c1j1v1", "u_core.u_egr_if.aligned", "u_core.u_egr_if.read_pointer", "u_core.u_egr_if.read_gray", "u_core.u_egr_if.realign_toggle"]
+gated_by = ["u_core.u_egr_if.g_write_sync*"]
+reason   = "Egress FIFO words written in the core. The line side sends or discards the head entry only while the synchronized write pointer shows it written, and an empty FIFO drives idle whatever the head holds. The mapper writes only while fifo_ready is high, so an entry is not rewritten before it is read."
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_spi_if.hold_we", "u_core.u_spi_if.hold_addr", "u_core.u_spi_if.hold_wdata"]
+to       = ["u_core.u_spi_if.host_we", "u_core.u_spi_if.host_addr", "u_core.u_spi_if.host_wdata"]
+gated_by = ["u_core.u_spi_if.u_req_sync*"]
+reason   = "SPI hold registers, loaded with the request's rise and kept until the handshake is idle again. The core copies them only while the synchronized request is high and its own acknowledge is low."
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_core.u_spi_if.rdata_hold"]
+to       = ["u_core.u_spi_if.shift"]
+gated_by = ["u_core.u_spi_if.u_ack_sync*"]
+reason   = "Read data held in the core from the acknowledge's rise until the request falls. The SPI shifter takes it only while the synchronized acknowledge is high."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_crg.u_rst_chip*"]
+modes  = ["func", "mbist"]
+reason = "The reset pad is asserted asynchronously and released through the chip reset synchronizer, from which every other domain reset is derived."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_crg.u_rst_chip.sync_q", "u_core.u_crg.pulse_core", "u_core.u_crg.pulse_line"]
+to     = ["u_core.u_crg.u_rst_egr_line*"]
+modes  = ["func", "mbist"]
+reason = "The bus FIFO reset request is the chip reset ORed with the core and line soft reset pulses, all core-domain flops. It is asserted asynchronously in the line domain and released there by a reset synchronizer. Synthesis merged the identical u_rst_ing_line into u_rst_egr_line."
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_crg.spi_run"]
+modes  = ["func", "mbist"]
+reason = "rst_spi_n is released by the core clock because spi_sclk runs only during a transfer. It rises only after spi_cs_n has been seen high through u_cs_sync, while the SPI clock is stopped, and none of the flops it resets changes on the first rising edge of a transfer, so a release that meets that edge is harmless (Specification, section 2.2.3)."
+
+# ----------------------------------------------------------------------
 # Crossings in test modes
 # ----------------------------------------------------------------------
 
@@ -131,5 +275,5 @@ reason = "In test mode every reset synchronizer is bypassed, so rst_n reaches ea
 
 [files]
 synth = "build/mayfly_tsi/synth.v"
-odb   = "build/mayfly_tsi/final.odb"
+odb   = "build/mayfly_tsi/$stage.odb"
 gds   = "build/mayfly_tsi/final.gds"
