@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function early ci signoff model clean
+.PHONY: all lint bench function ci ci-checks check-strobe clean
 
 all: bench
 
@@ -37,10 +37,25 @@ function:
 # ======================================================================
 
 include flow/flow.mk
+include flow/dft.mk
+include flow/backend.mk
 
 # ======================================================================
 # Continuous integration and sign-off
 # ======================================================================
+
+# Function, then the flow through placement with its floorplan and
+# constraint checks
+ci-checks:
+	$(SIGNOFF) --only lock,design,bench -j 4 --out build/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) check-strobe
+	$(SIGNOFF) --early build/mayfly_tsi/7_place.odb -j 4 --out build/signoff/ci-early
+
+# The read-complete strobe that the alarm change after freeze needs
+check-strobe: build/mayfly_tsi/synth.v
+	python3 scripts/check_strobe_net.py $<
 
 ci:
 	bash .ci/run

@@ -59,6 +59,12 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=vt15",
+      "+test=tu12",
+      "+test=resets",
+      "+test=spi",
+      "+test=idle_bist",
+      "+test=drift",
       "+test=workload"
     ]
   },

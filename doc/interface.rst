@@ -268,8 +268,9 @@ address or resource.
      - The initializer is running, so as above. The host polls ``STATUS``
        until it reads other than ``0xFFFF``.
    * - ``RESET`` write of the SPI bit
-     - The write completes, then the SPI domain is reset. The next transfer
-       after ``spi_cs_n`` has risen is served normally.
+     - The write completes, then the SPI domain is reset. A transfer that
+       starts at least 250 ns after ``spi_cs_n`` has risen is served
+       normally.
    * - ``bist_start`` pin and ``CONTROL.bist_run`` together
      - One MBIST run.
    * - ``ALARM_EVENT`` write-one-to-clear in the cycle of a new event

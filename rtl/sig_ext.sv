@@ -236,7 +236,7 @@ module sig_ext (
   // Interface assertions
   // ====================================================================
 
-  assert property (@(posedge clk) ctx_word2_valid |-> $past(vt_valid, 1));
-  assert property (@(posedge clk) ctx_word2_valid |-> $stable(vt_block) && $stable(vt_block_start));
+  assert property (@(posedge clk) disable iff (!rst_n) ctx_word2_valid |-> $past(vt_valid, 1));
+  assert property (@(posedge clk) disable iff (!rst_n) ctx_word2_valid |-> $stable(vt_block) && $stable(vt_block_start));
 
 endmodule

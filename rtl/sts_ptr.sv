@@ -349,10 +349,14 @@ module sts_ptr (
           if (rule_new) begin
             new_pointer[n] <= flag_value;
           end
+          // A new data flag that repeats the active pointer moves nothing,
+          // so the SPE lock is kept.
           if (rule_ndf | rule_accept) begin
             pointer[n] <= flag_value;
             state[n]   <= STATE_NORMAL;
-            lock[n]    <= LOCK_NONE;
+            if ((state[n] != STATE_NORMAL) || (flag_value != pointer[n])) begin
+              lock[n] <= LOCK_NONE;
+            end
           end else if (rule_inc) begin
             pointer[n] <= pointer_inc;
           end else if (rule_dec) begin

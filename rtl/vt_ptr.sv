@@ -282,10 +282,14 @@ module vt_ptr (
       if (rule_new) begin
         new_pointer_next = word_value[7:0];
       end
+      // A new data flag that repeats the active pointer moves nothing,
+      // so V5 stays found.
       if (rule_ndf | rule_accept) begin
         pointer_next = word_value[7:0];
         state_next   = STATE_NORMAL;
-        synced_next  = 1'b0;
+        if (!normal || (word_value[7:0] != word_pointer)) begin
+          synced_next = 1'b0;
+        end
       end else if (all_ones & (word_ais_count == 2'd2)) begin
         state_next  = STATE_AIS;
         synced_next = 1'b0;
