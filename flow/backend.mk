@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# backend.mk  Clock tree, routing, finishing, GDS and ECO stages
+# ----------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN   ?= 0.05
+export ROUTE_THREADS       ?= 8
+export ROUTE_END_ITERATION ?= 40
+export FINISH_INPUT        ?= 10_route
+
+# Scan stitching runs between placement and the clock tree when present.
+# The input is named by its absolute path, so that make compares its date
+# but never rebuilds the placement stages from here.
+PLACED_DB  = $(abspath $(FLOW_BUILD_DIR)/7_place.odb)
+STITCH_DB  = $(abspath $(FLOW_BUILD_DIR)/7b_stitch.odb)
+export CTS_INPUT ?= $(if $(wildcard $(STITCH_DB)),$(STITCH_DB),$(PLACED_DB))
+
+.PHONY: cts global_route detail_route finish gds eco backend layout-image
+
+cts: $(FLOW_BUILD_DIR)/8_cts.odb
+global_route: $(FLOW_BUILD_DIR)/9_grt.odb
+detail_route: $(FLOW_BUILD_DIR)/10_route.odb
+finish: $(FLOW_BUILD_DIR)/final.odb
+gds: $(FLOW_BUILD_DIR)/final.gds
+backend: gds
+
+$(FLOW_BUILD_DIR)/8_cts.odb: $(CTS_INPUT) flow/cts.tcl flow/setup.tcl flow/route_report.tcl $(FLOW_SDC)
+	$(call RUN_STAGE,cts)
+
+$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8_cts.odb flow/route_global.tcl
+	$(call RUN_STAGE,route_global)
+
+$(FLOW_BUILD_DIR)/10_route.odb: $(FLOW_BUILD_DIR)/9_grt.odb flow/route_detail.tcl
+	$(call RUN_STAGE,route_detail)
+
+$(FLOW_BUILD_DIR)/final.odb: $(FLOW_BUILD_DIR)/10_route.odb flow/finish.tcl
+	$(call RUN_STAGE,finish)
+
+$(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.v: $(FLOW_BUILD_DIR)/final.odb
+	test -f $@
+
+# ======================================================================
+# GDS
+# ======================================================================
+
+KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS  = $(KIT_KLAYOUT)/tech/scripts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+
+GDS_SOURCE ?= final
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+           $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(IO_DIR)/lef/sg13g2_io.lef \
+           $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) \
+            $(IO_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+
+# Die side in um from the DEF's DIEAREA
+die_side = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(1))
+
+$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_fill.py
+	mkdir -p $(FLOW_BUILD_DIR)/logs
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$(call die_side,$<) -rd height=$(call die_side,$<) \
+	  -rd output=$(abspath $(FLOW_BUILD_DIR)/sealring.gds) > $(FLOW_BUILD_DIR)/logs/gds_seal.log 2>&1
+	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_merge.time \
+	  klayout -zz -r flow/gds_merge.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd def_file=$< -rd seal_file=$(FLOW_BUILD_DIR)/sealring.gds -rd top=$(DESIGN_NAME) \
+	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds > $(FLOW_BUILD_DIR)/logs/gds_merge.log 2>&1
+	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_fill.time \
+	  klayout -zz -r flow/gds_fill.py -rd in_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds \
+	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds -rd top=$(DESIGN_NAME) > $(FLOW_BUILD_DIR)/logs/gds_fill.log 2>&1
+	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_metal_fill.time \
+	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
+	  -rd output_file=$(abspath $@) \
+	  $(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds) > $(FLOW_BUILD_DIR)/logs/gds_metal_fill.log 2>&1
+
+# Small picture of the routed layout for the documents
+layout-image: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds flow/gds_image.py
+	klayout -zz -r flow/gds_image.py -rd in_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds \
+	  -rd layer_props=$(PLATFORM_DIR)/sg13g2.lyp -rd out_file=$(FLOW_BUILD_DIR)/layout.png -rd size=800
+
+# ======================================================================
+# Checks on the routed design
+# ======================================================================
+
+.PHONY: check-backend
+CHECK_FINAL ?= $(FLOW_BUILD_DIR)/$(GDS_SOURCE).odb
+
+check-backend: $(CHECK_FINAL)
+	CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl
+	CHECK_DB=$< $(OPENROAD) scripts/check_decap.tcl
+	CHECK_DB=$< CHECK_SPEF=$(FLOW_BUILD_DIR)/$(GDS_SOURCE).spef $(OPENROAD) scripts/check_clocks.tcl

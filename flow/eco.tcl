@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# eco.tcl  Incremental timing and route repair on the routed database
+# ----------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage $::env(ECO_INPUT)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_thread_count $::env(ROUTE_THREADS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ======================================================================
+# Parasitics
+# ======================================================================
+
+# Sign-off's own extraction for each corner when given, else the flow's
+if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+} else {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_input.spef
+  read_spef -corner slow $build_dir/eco_input.spef
+  read_spef -corner fast $build_dir/eco_input.spef
+}
+report_corners eco_before
+
+# ======================================================================
+# Repair
+# ======================================================================
+
+# Plain fill makes way for new cells; decap stays where it is
+set removed 0
+foreach inst [$block getInsts] {
+  if { [string match FILL_* [$inst getName]] } {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Fill cells removed: $removed"
+
+# Every instance keeps its place but those that repair adds or resizes
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100
+detailed_placement
+
+# Wires of every net on a new, moved or resized cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route \
+  -output_drc $build_dir/reports/eco_route_drc.rpt \
+  -or_seed 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -verbose 1
+check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+
+filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db      $build_dir/eco.odb
+write_def     $build_dir/eco.def
+write_verilog $build_dir/eco.v

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# finish.tcl  Fill cells, final views and extracted timing
+# ----------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage $::env(FINISH_INPUT)
+set_propagated_clock [all_clocks]
+
+# ======================================================================
+# Fill
+# ======================================================================
+
+# Plain fill only, since decap cells after routing can break spacing to
+# the wires on Metal1
+filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# ======================================================================
+# Views
+# ======================================================================
+
+# Written ahead of extraction, which drops the router's patches
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+
+# ======================================================================
+# Extracted timing
+# ======================================================================
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+
+report_clock_skew
+report_corners final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage final

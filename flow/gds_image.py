@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# gds_image.py  Small picture of the routed layout
+# ----------------------------------------------------------------------
+#
+# klayout -zz -r flow/gds_image.py -rd in_file=GDS -rd layer_props=LYP
+#   -rd out_file=PNG -rd size=PIXELS
+
+import pya
+
+view = pya.LayoutView()
+view.load_layout(in_file)
+view.load_layer_props(layer_props)
+view.max_hier()
+view.zoom_fit()
+
+# Fill would hide the wiring, so its datatype stays dark
+for layer in view.each_layer():
+    if layer.source_datatype == 22:
+        layer.visible = False
+
+pixels = int(size)
+view.save_image(out_file, pixels, pixels)

@@ -1,0 +1,199 @@
+# ----------------------------------------------------------------------
+# route_global.tcl  SRAM diodes, global route, repair, antennas, decap
+# ----------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/route_report.tcl
+set ::clock_tree_built 1
+load_stage 8_cts
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock  -layer Metal5
+
+# ======================================================================
+# Diodes at the SRAM pins
+# ======================================================================
+
+# The kit's antenna deck misses a charge that reaches an SRAM pin, or a
+# gate behind an SRAM output, where only a higher metal joins the driver.
+# A diode beside each such pin protects it whatever the route. Tied pins
+# are left alone, since a tie cell's diffusion sits on the same short net.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+
+proc place_diode {pin x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$pin getNet]
+  incr diodes
+}
+
+proc driven_by_tie {net} {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set halo_clear [expr {round(22.0 * $dbu)}]
+foreach sram [$block getInsts] {
+  if { ![[$sram getMaster] isBlock] } {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach pin [$sram getITerms] {
+    set net [$pin getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [driven_by_tie $net] } {
+      continue
+    }
+    if { [$pin isInputSignal] } {
+      set pin_box [$pin getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      if { [$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax] } {
+        set y [expr {[$box yMin] - $halo_clear - [$diode_master getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $halo_clear}]
+      }
+      place_diode $pin $x $y
+    } elseif { [$pin isOutputSignal] } {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+          set location [[$load getInst] getLocation]
+          place_diode $load [lindex $location 0] [lindex $location 1]
+        }
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# ======================================================================
+# Pad terminals
+# ======================================================================
+
+# Each port has a pin on its bond pad and a second one on the pad cell's
+# edge, and the detailed router takes one pin a port (DRT-0302). The bond
+# pad's pin, the larger, stays.
+set dropped 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if { [llength $pins] < 2 } {
+    continue
+  }
+  set largest {}
+  set largest_area -1
+  foreach pin $pins {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    if { $area > $largest_area } {
+      set largest $pin
+      set largest_area $area
+    }
+  }
+  foreach pin $pins {
+    if { $pin ne $largest } {
+      odb::dbBPin_destroy $pin
+      incr dropped
+    }
+  }
+}
+puts "Second port pins dropped: $dropped"
+
+# ======================================================================
+# Global route
+# ======================================================================
+
+# Signals stay on Metal2 to Metal5. Metal2 and Metal3 are held back most,
+# since crowding them slows the detailed router.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage 9_grt_before_repair
+
+# ======================================================================
+# Repair on routed parasitics
+# ======================================================================
+
+# test_mode is held by case analysis, which hides its net from repair,
+# yet its slow edge still breaks the slew limit at 18 loads.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_timing.rpt
+
+# Hold delay cells at the SRAM inputs drive them with slow edges, so the
+# slew is repaired again and hold checked once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_slew.rpt
+
+# ======================================================================
+# Antennas
+# ======================================================================
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $build_dir/reports/9_antennas.rpt
+
+# ======================================================================
+# Decap
+# ======================================================================
+
+# Decap takes the empty sites before detailed routing, where it stays
+# clean against Metal1; plain fill follows after routing.
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# filler_placement must close every gap, so the narrow fill cells that
+# did so come out again and leave those gaps to the fill after routing.
+# One decap cell in four goes too, so that a later ECO finds room for a
+# buffer anywhere in the rows.
+set count 0
+foreach inst [$block getInsts] {
+  if { ![string match DECAP_* [$inst getName]] } {
+    continue
+  }
+  if { [string match sg13g2_fill_* [[$inst getMaster] getName]] || [incr count] % 4 == 0 } {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_corners 9_grt
+report_stage 9_grt
+write_db $build_dir/9_grt.odb
