@@ -26,10 +26,4 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports bist_start]
 # No clock launches bist_start, so it has no hold check
 set_false_path -hold -from [get_ports bist_start]
 
-# After stitching, each chain head takes its scan data from an rx_data pin.
-# That path exists only in shift, where shift.sdc times it against the
-# shift clock, so the flow must not repair it against the line clock.
-set chain_heads [get_pins -quiet -hierarchical */SCD]
-if {[llength $chain_heads] > 0} {
-  set_false_path -from [get_ports {rx_data[*]}] -to $chain_heads
-}
+source constraints/scan_heads.tcl

@@ -16,4 +16,5 @@ source constraints/io_bus.tcl
 source constraints/io_spi.tcl
 source constraints/io_async.tcl
 source constraints/crossings.tcl
+source constraints/scan_heads.tcl
 source constraints/derate.tcl

@@ -1,0 +1,72 @@
+# MAYFLY-TSI
+
+MAYFLY-TSI is a byte-synchronous VT1.5/TU-12 mapper with a 2016-channel
+DS0 time-slot interchange. It takes one STS-3 or STM-1 telecom bus at
+19.44 MHz, interprets the STS-1/AU-4 and VT1.5/TU-12 pointers, frames 84
+DS1 (SF/ESF) or 63 E1 (CRC-4) tributaries, extracts their signaling,
+switches all 2016 DS0 channels through two pages of data memory under a
+connection memory written over SPI, and maps them onto a second telecom
+bus with fixed pointers, regenerated framing and CRC, signaling and V5
+BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
+core clock and 14 SRAM macros.
+
+![Placed layout](doc/layout_placed.png)
+
+The picture is the placed design of the placement run in `runs/`.
+
+## Status
+
+The figures come from the runs named in the table, on the commit that
+carries this README unless a run record names another. Open items stand in
+`signoff/pending`. The design is not signed off.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | WNS +0.391 ns after placement, ideal clocks | run P02 | met at placement |
+| Routed setup and hold at slow and fast | met | see back-end runs | runs B* | open |
+| Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
+| Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
+| Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 measured from request to write in the unit bench | specification 7.10 | met |
+| Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
+| Spare cells | 2% of cell area, every cell within 150 um | 4.35%, 145.5 um | run P02 | met |
+| Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes | `make stitch scan-sim` | met |
+| Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
+| MBIST | all 14 macros | passes, fails on an injected stuck bit (synthesized netlist) | `make mbist-sim` | met on the synthesized netlist |
+| Mutants | 26 of 30, 14 of 20 in control logic | 17 of 30, 13 of 20 | CI | open |
+| Coverage | 90% lines and branches | not yet measured | | open |
+| IR drop, decap, antenna, DRC, LVS | per the requirements | see back-end runs | runs B* | open |
+| Metal-only ECO | base layers unchanged | not started | | open |
+| Planned size | about 31,000 cells | 23,173 synthesized, 26,770 placed instances | run P02 | below plan |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | the specification: function, formats, timing, context fields, unit interfaces |
+| `doc/interface.rst` | ports, registers, and the outcome of requests that meet |
+| `doc/pinout.rst` | pad order on each side |
+| `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Tools
+
+The project needs the tools of the `chip` machine: Yosys (with
+`read_slang`), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`,
+Verilator, Icarus Verilog, KLayout with its Python module, the IHP
+SG13G2 kit in `$PDK_ROOT`, and the sign-off command `signoff`, which
+judges every check of the design. `signoff` is not part of this
+repository.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make lint` | Verilator lint of the core |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, spare cells, detailed placement |
+| `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make ci-checks` | the test command of continuous integration |
+
+The test command is `make ci-checks`, which `.ci/run` calls.
+
+`build/` holds every generated file and is not part of the repository.
