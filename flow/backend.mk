@@ -91,3 +91,17 @@ check-backend: $(CHECK_FINAL)
 	CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl
 	CHECK_DB=$< $(OPENROAD) scripts/check_decap.tcl
 	CHECK_DB=$< CHECK_SPEF=$(FLOW_BUILD_DIR)/$(GDS_SOURCE).spef $(OPENROAD) scripts/check_clocks.tcl
+
+# ======================================================================
+# ECO on the routed database
+# ======================================================================
+
+export ECO_INPUT ?= final
+
+eco: $(FLOW_BUILD_DIR)/eco.odb
+
+$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/$(ECO_INPUT).odb flow/eco.tcl flow/route_report.tcl
+	$(call RUN_STAGE,eco)
+
+$(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v: $(FLOW_BUILD_DIR)/eco.odb
+	test -f $@

@@ -13,6 +13,28 @@ set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ======================================================================
+# Supply pins
+# ======================================================================
+
+# global_connect passes dont_touch cells by, so the spare groups' supply
+# pins are tied here, with dont_touch lifted for the moment. The rails
+# reach them by abutment already.
+set tied 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set type [[$pin getMTerm] getSigType]
+    if { [$pin getNet] eq "NULL" && $type in {POWER GROUND} } {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $pin connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+      $inst setDoNotTouch $held
+      incr tied
+    }
+  }
+}
+puts "Supply pins tied: $tied"
+
+# ======================================================================
 # Parasitics
 # ======================================================================
 
@@ -49,12 +71,41 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Pins of each net, so that a net that repair merges or splits is found
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100
+
+# In scan shift one clock reaches both sides of the SPI crossings, whose
+# hold the functional constraints leave out. A delay cell ahead of each
+# receiving flop holds them.
+foreach pin {
+  u_core.u_spi_if.u_done_sync.meta$_DFF_PN0_/D
+  u_core.u_spi_if.u_req_sync.meta$_DFF_PN0_/D
+  u_core.u_spi_if.host_wdata[0]$_DFFE_PN0P_/D
+} {
+  set name [string map {. _ / _ [ _ ] _ $ _} $pin]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+    -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
+}
 detailed_placement
 
-# Wires of every net on a new, moved or resized cell are routed again
+# Wires of every net on a new, moved or resized cell, and of every net
+# whose pins changed, are routed again. A merged net that keeps its old
+# wire stops the router with DRT-1010.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -66,6 +117,12 @@ foreach inst [$block getInsts] {
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]) } {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -42,7 +42,12 @@ if inside.is_empty():
 outlines = pya.Region()
 for instance in top_cell.each_inst():
     child = layout.cell(instance.cell_index)
-    if child.name.startswith("VIA_") or child.name.startswith("sealring"):
+    if child.name.startswith("VIA_"):
+        continue
+    if child.name.startswith("sealring"):
+        # The ring's corners reach inside its EdgeSeal outline (GFil.d)
+        for layer in layout.layer_indexes():
+            outlines.insert(pya.Region(child.begin_shapes_rec(layer)).transformed(instance.cplx_trans))
         continue
     outlines.insert(instance.bbox())
 outlines.merge()
