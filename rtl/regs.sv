@@ -285,10 +285,22 @@ module regs #(
   logic [1:0]  armed;
   logic [1:0]  alarm_sticky;
 
-  assign done_alarm   = host_read_done & (host_read_done_addr == ADDR_ALARM);
-  assign done_parity  = host_read_done & (host_read_done_addr == ADDR_PARITY_COUNT) & returned_valid;
-  assign done_crc     = host_read_done & (host_read_done_addr == ADDR_CRC_COUNT) & returned_valid;
-  assign done_pointer = host_read_done & (host_read_done_addr == ADDR_POINTER_COUNT) & returned_valid;
+  // The strobe's address is held in the SPI domain, so its decode is
+  // registered before it reaches the counters and stays within one core
+  // period of the crossing bound.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_alarm   <= 1'b0;
+      done_parity  <= 1'b0;
+      done_crc     <= 1'b0;
+      done_pointer <= 1'b0;
+    end else begin
+      done_alarm   <= host_read_done & (host_read_done_addr == ADDR_ALARM);
+      done_parity  <= host_read_done & (host_read_done_addr == ADDR_PARITY_COUNT) & returned_valid;
+      done_crc     <= host_read_done & (host_read_done_addr == ADDR_CRC_COUNT) & returned_valid;
+      done_pointer <= host_read_done & (host_read_done_addr == ADDR_POINTER_COUNT) & returned_valid;
+    end
+  end
 
   assign read_alarm   = start & ~host_we & (host_addr == ADDR_ALARM);
   assign read_counter = (host_addr == ADDR_PARITY_COUNT) |
