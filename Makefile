@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-strobe clean
+.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers signoff clean
 
 all: bench
 
@@ -56,6 +56,20 @@ ci-checks:
 # The read-complete strobe that the alarm change after freeze needs
 check-strobe: build/mayfly_tsi/synth.v
 	python3 scripts/check_strobe_net.py $<
+
+# Signal wiring on Metal1 to Metal5, in place of the routing check's
+# count of the bond pads
+check-route-layers: build/mayfly_tsi/final.def
+	python3 scripts/check_route_layers.py $<
+
+# Every level from a clean checkout to GDS, the project's own checks, then
+# the whole sign-off
+signoff:
+	$(MAKE) gds
+	$(MAKE) check-floorplan check-strobe check-backend check-route-layers
+	$(MAKE) scan-sim reset-sim
+	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/final_sim.v
+	signoff run $(CONFIG) -j 8
 
 ci:
 	bash .ci/run

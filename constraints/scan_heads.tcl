@@ -13,3 +13,15 @@ if {[llength $chain_heads] > 0} {
   # A crossing has no hold relation
   set_false_path -hold -from [get_ports {rx_data[*]}] -to $chain_heads
 }
+
+# Chain 7 passes from the SPI output flop to the line tree and through two
+# lockup latches to the SPI and core trees
+set link_starts [get_cells -quiet {scan_lockup_* u_core.u_spi_if.spi_miso*}]
+
+if {[llength $link_starts] > 0 && [llength $chain_heads] > 0} {
+  # Outside shift these links carry nothing, but the timer sees a crossing
+  # from one tree into the next flop's SCD. It is bounded by one core period.
+  set_max_delay $core_period -ignore_clock_latency -from $link_starts -to $chain_heads
+  # A crossing has no hold relation
+  set_false_path -hold -from $link_starts -to $chain_heads
+}

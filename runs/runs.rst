@@ -1,0 +1,61 @@
+==========================================
+MAYFLY-TSI Runs
+==========================================
+
+Each row is one run of the flow that decided something. Slack is at the
+slow corner with 5% OCV and 250 ps of setup uncertainty, hold at the worst
+corner that the run looked at. Figures of runs before routing use
+estimated parasitics. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Instances
+   * - P01
+     - global placement, 1,540 um core
+     - -32.9
+     - -
+     - -
+     - -
+     - -
+     - 1,137,346
+     - -
+   * - P02
+     - detailed placement, 1,465 um core
+     - +0.391
+     - 0
+     - -0.706 (ideal clocks)
+     - -
+     - -
+     - 1,165,306
+     - 26,770
+   * - B02
+     - detailed route
+     - +0.089 (flow's extraction)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 router violations
+     - -
+     - -
+   * - B03
+     - merged GDS, full sign-off
+     - -23.79 (scan-in, since bounded); -0.283 functional
+     - -
+     - -0.041 (shift, fast)
+     - 0
+     - 14,182 counted
+     - 484,740 cells
+     - -
+
+The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
+``b01_clock_tree.rst``, ``b02_first_route.rst`` and
+``b03_first_signoff.rst``.
