@@ -26,8 +26,8 @@ and that test's result. A row stays open until its test exists and passes.
      - serious
      - New word ``k`` depends on old words 0 to ``k`` only. The VT pointer
        sees word 0 alone.
-     - bench run ``pointers``; assertion in ``frm_bank`` on the slot order
-     - open
+     - bench run ``vt15`` (adjacent tributaries with different pointers, increments, decrements, NDF); slot-order and word-0 assertions in ``frm_bank``
+     - pass
    * - DR-2
      - A 200 um spare grid gave 1.5 to 1.7% of the cell area and left cells
        up to 260 um from a group.
@@ -35,28 +35,28 @@ and that test's result. A row stays open until its test exists and passes.
      - 140 um grid, points moved out of macros and channels within their
        square.
      - floorplan check in CI (share and worst distance)
-     - open
+     - pass, 4.35% and 145.5 um (run P02)
    * - DR-3
      - The 16 mA output pad's 2.1 pF limit is below the 10 pF board load.
      - serious
      - Each output pad's outside pin is listed as a macro pin held to its
        tables' range.
      - ``signoff run --only timing``, electrical and output budgets
-     - open
+     - pads pass (run B03); electrical open on other pins
    * - DR-4
      - A macro ring did not fit its corners, and pins faced a neighbour.
      - serious
      - Three unrotated rows with every pin edge facing a logic band, 40 um
        channels with the halos inside.
      - floorplan check in CI, ``check_placement``, layout picture
-     - open
+     - pass (CI, run B03)
    * - DR-5
      - SRAM input hold of 0.97 to 1.2 ns at the slow corner was understated.
      - minor
      - Macros clocked about 0.7 ns ahead, delay cells for the rest, BIST
        port tied off.
      - hold at slow and fast after the clock tree
-     - open
+     - open, -0.028 ns on 4 SRAM inputs (run B03)
    * - DR-6
      - ``spi_sclk`` is idle while ``spi_cs_n`` is high, so a reset or an
        aborted transfer needs edges that never come.
@@ -64,80 +64,80 @@ and that test's result. A row stays open until its test exists and passes.
      - ``spi_cs_n`` high clears the shifter asynchronously. The SPI reset
        is released only while ``spi_cs_n`` is high.
      - bench run ``spi``
-     - open
+     - pass
    * - DR-7
      - A reset of one side of a FIFO drops a Gray pointer by two bits at
        once, and an SPI reset flips the request toggle.
      - serious
      - FIFOs reset as a unit with the writer waiting for the reader. Four
        phase SPI handshake.
-     - bench runs ``reset_core``, ``reset_line``, ``spi``
-     - open
+     - bench runs ``resets`` and ``spi``
+     - pass
    * - DR-8
      - The first slot after reset reads unknown context words, and the
        connection memory holds random connections.
      - serious
      - Hardware initializer after reset, while the ingress drops bytes and
        SPI returns a busy status.
-     - four-state reset simulation, bench check of idle code
-     - open
+     - four-state reset simulation, bench run ``idle_bist``, gate simulation from all ones
+     - pass
    * - DR-9
      - DS0 1 of each VT1.5 ran one frame ahead of the other 23.
      - minor
      - The page flips when the first DS0 of a frame is accepted, and that
        DS0 goes into the new page.
-     - bench run with a counting payload on two channels
-     - open
+     - bench run ``vt15`` with a counting payload on two channels
+     - pass
    * - DR-10
      - Pad positions were left free, against a kept pinout.
      - serious
      - Pad order fixed per side in the pinout.
      - floorplan check in CI against the pinout
-     - open
+     - pass
    * - DR-11
      - A sticky alarm cleared by the request is lost when the read is
        aborted.
      - minor
      - A read-complete strobe after the last data bit is in the RTL before
        freeze.
-     - bench run ``alarms``; ECO bench
-     - open
+     - bench run ``spi`` (aborted read, event during a read); ECO bench
+     - pass before freeze; ECO bench not built
    * - R2-1
      - Clock drift alone moves an egress read across its source's page flip
        from frame to frame, losing one frame and repeating another.
      - serious
      - The page of an egress read is chosen from byte positions, not from
        the time of the read.
-     - bench run ``drift``
-     - open
+     - bench run ``drift`` (300 ppm both ways, reads at the flip)
+     - pass
    * - R2-2
      - The sticky alarm of the ECO erases an event that arrives while its
        register is being read.
      - serious
      - Clear-on-read clears only what the read returned. Events after the
        capture are kept.
-     - bench run ``alarms``; ECO bench
-     - open
+     - bench run ``spi``; ECO bench
+     - pass for the clear-on-read fields; ECO not built
    * - R2-3
      - A failed tributary keeps sending its last frame as valid data.
      - serious
      - A valid flag per tributary, cleared on LOP or AIS and set after one
        whole new frame.
-     - bench run ``alarms``
-     - open
+     - bench run ``vt15`` (AIS and LOP on two tributaries)
+     - pass
    * - R2-4
      - After a register-started MBIST every output is connected to channel
        0.
      - serious
      - The full initializer, connection memory included, runs after every
        MBIST and every core reset.
-     - bench run ``mbist``
-     - open
+     - bench run ``idle_bist``
+     - pass
    * - R2-5
      - The read-complete strobe has no load before freeze and is removed by
        synthesis.
      - serious
      - The strobe clears the event bits and counters of its register before
        freeze.
-     - check of the frozen netlist for the strobe net
-     - open
+     - ``scripts/check_strobe_net.py`` in CI on the synthesized netlist
+     - pass; frozen netlist not yet made
