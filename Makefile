@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers signoff clean
+.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers views signoff clean
 
 all: bench
 
@@ -62,6 +62,18 @@ check-strobe: build/mayfly_tsi/synth.v
 check-route-layers: build/mayfly_tsi/final.def
 	python3 scripts/check_route_layers.py $<
 
+# Hand-off views beside the GDS: LEF, Liberty for each corner, netlist,
+# SPEF and SDC, each corner in a session of its own
+VIEW_DIR = build/mayfly_tsi/views
+
+views: build/mayfly_tsi/final.odb
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=build/mayfly_tsi/final.odb \
+	  VIEW_SPEF=build/mayfly_tsi/final.spef openroad -no_init -exit flow/views.tcl \
+	  > build/mayfly_tsi/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp build/mayfly_tsi/final.gds $(VIEW_DIR)/mayfly_tsi.gds
+
 # Every level from a clean checkout to GDS, the project's own checks, then
 # the whole sign-off
 signoff:
@@ -69,6 +81,7 @@ signoff:
 	$(MAKE) check-floorplan check-strobe check-backend check-route-layers
 	$(MAKE) scan-sim reset-sim
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/final_sim.v
+	$(MAKE) views
 	signoff run $(CONFIG) -j 8
 
 ci:

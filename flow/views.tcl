@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# views.tcl  Hand-off views of one corner
+# ----------------------------------------------------------------------
+
+# One session for each corner, since a timing model written with several
+# corners loaded takes the slow clock-to-output at the fast corner too.
+set corner   $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set io_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set out_dir  $::env(VIEW_DIR)
+file mkdir $out_dir
+
+# Liberty of the corner
+array set cell_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+array set pad_lib  {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_lib($corner).lib
+foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${master}_$sram_lib($corner).lib
+}
+read_liberty $io_dir/lib/sg13g2_io_$pad_lib($corner).lib
+
+# Routed design with its constraints and parasitics
+read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# The model must not carry the board's driver into every arc
+set_input_transition 0.1 [all_inputs]
+
+write_timing_model -library_name mayfly_tsi_$corner $out_dir/mayfly_tsi_$corner.lib
+
+if {$corner eq "typ"} {
+  write_abstract_lef $out_dir/mayfly_tsi.lef
+  write_verilog $out_dir/mayfly_tsi.v
+  write_sdc -no_timestamp $out_dir/mayfly_tsi.sdc
+  file copy -force $::env(VIEW_SPEF) $out_dir/mayfly_tsi.spef
+}
