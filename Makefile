@@ -47,7 +47,7 @@ include flow/backend.mk
 # Function, then the flow through placement with its floorplan and
 # constraint checks
 ci-checks:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) check-strobe

@@ -97,7 +97,9 @@ package mayfly_model_pkg;
     EVENT_NDF,
     EVENT_NEW_POINTER,
     EVENT_AIS,
-    EVENT_LOP
+    EVENT_LOP,
+    EVENT_REPEAT_NDF,
+    EVENT_WORD
   } pointer_event_t;
 
   // ====================================================================

@@ -270,6 +270,15 @@ modes  = ["shift"]
 reason = "In test mode every reset synchronizer is bypassed, so rst_n reaches each flop's reset straight from the pin. The tester holds it high while shifting."
 
 # ----------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------
+
+# The workload run, with its connection maps written at the specified
+# 10 MHz SPI clock rather than the bench's faster bulk rate
+[power]
+workload = "test=workload +bulk_spi_ns=100"
+
+# ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
 
