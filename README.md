@@ -16,27 +16,35 @@ The picture is the placed design of the placement run in `runs/`.
 
 ## Status
 
-The figures come from the runs named in the table, on the commit that
-carries this README unless a run record names another. Open items stand in
-`signoff/pending`. The design is not signed off.
+The design is not signed off. The last whole sign-off (run B03 in
+`runs/`) ran every check on the first routed layout, which was built from
+an earlier commit; 19 checks passed and the misses stand in
+`signoff/pending` with their figures. A rebuild of the layout from the
+current RTL and constraints is the next sign-off run. Function figures
+come from the bench and mutant runs of commit 9db5770.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | WNS +0.391 ns after placement, ideal clocks | run P02 | met at placement |
-| Routed setup and hold at slow and fast | met | see back-end runs | runs B* | open |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | WNS +0.391 ns placed; -0.283 ns routed on one SPI-to-core path, since fixed in the RTL | runs P02, B03 | open |
+| Hold at slow and fast | met | -0.028 ns func slow, -0.041 ns shift fast, 9 endpoints | run B03 | open |
 | Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
-| Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 measured from request to write in the unit bench | specification 7.10 | met |
-| Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
+| Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
+| Static IR drop at the workload | 1.6% per rail | not computed: the workload's SPI clock was too fast in run B03, since corrected | run B03 | open |
+| Decap | 60% of empty row sites | 70.4% | run B02 | met |
 | Spare cells | 2% of cell area, every cell within 150 um | 4.35%, 145.5 um | run P02 | met |
+| Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
+| Antenna, LVS | clean | clean | run B03 | met on that layout |
+| DRC with seal ring and fill | clean | GFil.j 14,172, GFil.d 5, M2Fil.h 4, M3Fil.h 1 | run B03 | open |
+| Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5; the check counts the bond pads' TopMetal2 pins | run B03, `make check-route-layers` | open (fault of the check) |
 | Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes | `make stitch scan-sim` | met |
 | Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
-| MBIST | all 14 macros | passes, fails on an injected stuck bit (synthesized netlist) | `make mbist-sim` | met on the synthesized netlist |
-| Mutants | 26 of 30, 14 of 20 in control logic | 17 of 30, 13 of 20 | CI | open |
-| Coverage | 90% lines and branches | not yet measured | | open |
-| IR drop, decap, antenna, DRC, LVS | per the requirements | see back-end runs | runs B* | open |
+| MBIST | all 14 macros | passes, and fails on an injected stuck bit (synthesized netlist) | `make mbist-sim` | final netlist not yet run |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | CI | met |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | CI | met |
+| Equivalence, crossings, structure, gate simulation | pass | pass | run B03 | met on that layout |
 | Metal-only ECO | base layers unchanged | not started | | open |
-| Planned size | about 31,000 cells | 23,173 synthesized, 26,770 placed instances | run P02 | below plan |
+| Planned size | about 31,000 cells | 23,173 synthesized, 29,153 after the clock tree and repair | runs P02, rebuild | below plan |
 
 ## Documents
 
@@ -46,6 +54,7 @@ carries this README unless a run record names another. Open items stand in
 | `doc/interface.rst` | ports, registers, and the outcome of requests that meet |
 | `doc/pinout.rst` | pad order on each side |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/verification.rst` | the testbench, its runs and what they do not check |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -66,6 +75,9 @@ repository.
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, spare cells, detailed placement |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make ci-checks` | the test command of continuous integration |
+| `make gds` | clock tree, routing, fill and the merged GDS |
+| `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC beside the GDS |
+| `make signoff` | everything from a clean checkout, the project's own checks, then the whole sign-off |
 
 The test command is `make ci-checks`, which `.ci/run` calls.
 
