@@ -2,17 +2,19 @@
 # backend.mk  Clock tree, routing, finishing, GDS and ECO stages
 # ----------------------------------------------------------------------
 
+STAMP_EXTRA_cts          = flow/route_report.tcl
+STAMP_EXTRA_route_global = flow/route_report.tcl
+STAMP_EXTRA_route_detail = flow/route_report.tcl
+STAMP_EXTRA_finish       = flow/route_report.tcl
+STAMP_EXTRA_eco          = flow/route_report.tcl
+
 export HOLD_SLACK_MARGIN   ?= 0.05
 export ROUTE_THREADS       ?= 8
 export ROUTE_END_ITERATION ?= 40
 export FINISH_INPUT        ?= 10_route
 
-# Scan stitching runs between placement and the clock tree when present.
-# The input is named by its absolute path, so that make compares its date
-# but never rebuilds the placement stages from here.
-PLACED_DB  = $(abspath $(FLOW_BUILD_DIR)/7_place.odb)
-STITCH_DB  = $(abspath $(FLOW_BUILD_DIR)/7b_stitch.odb)
-export CTS_INPUT ?= $(if $(wildcard $(STITCH_DB)),$(STITCH_DB),$(PLACED_DB))
+# The clock tree starts from the stitched placement
+export CTS_INPUT ?= $(abspath $(FLOW_BUILD_DIR)/7b_stitch.odb)
 
 .PHONY: cts global_route detail_route finish gds eco backend layout-image
 
@@ -23,16 +25,16 @@ finish: $(FLOW_BUILD_DIR)/final.odb
 gds: $(FLOW_BUILD_DIR)/final.gds
 backend: gds
 
-$(FLOW_BUILD_DIR)/8_cts.odb: $(CTS_INPUT) flow/cts.tcl flow/setup.tcl flow/route_report.tcl $(FLOW_SDC)
+$(FLOW_BUILD_DIR)/8_cts.odb: $(FLOW_BUILD_DIR)/7b_stitch.odb $(STAMPS)/cts.stamp
 	$(call RUN_STAGE,cts)
 
-$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8_cts.odb flow/route_global.tcl
+$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8_cts.odb $(STAMPS)/route_global.stamp
 	$(call RUN_STAGE,route_global)
 
-$(FLOW_BUILD_DIR)/10_route.odb: $(FLOW_BUILD_DIR)/9_grt.odb flow/route_detail.tcl
+$(FLOW_BUILD_DIR)/10_route.odb: $(FLOW_BUILD_DIR)/9_grt.odb $(STAMPS)/route_detail.stamp
 	$(call RUN_STAGE,route_detail)
 
-$(FLOW_BUILD_DIR)/final.odb: $(FLOW_BUILD_DIR)/10_route.odb flow/finish.tcl
+$(FLOW_BUILD_DIR)/final.odb: $(FLOW_BUILD_DIR)/10_route.odb $(STAMPS)/finish.stamp
 	$(call RUN_STAGE,finish)
 
 $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.v: $(FLOW_BUILD_DIR)/final.odb
@@ -100,7 +102,7 @@ export ECO_INPUT ?= final
 
 eco: $(FLOW_BUILD_DIR)/eco.odb
 
-$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/$(ECO_INPUT).odb flow/eco.tcl flow/route_report.tcl
+$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/$(ECO_INPUT).odb $(STAMPS)/eco.stamp
 	$(call RUN_STAGE,eco)
 
 $(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v: $(FLOW_BUILD_DIR)/eco.odb
