@@ -8,6 +8,7 @@
 import pya
 
 view = pya.LayoutView()
+view.set_config("text-visible", "false")
 view.load_layout(in_file)
 view.load_layer_props(layer_props)
 view.max_hier()

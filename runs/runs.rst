@@ -55,7 +55,16 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 14,182 counted
      - 484,740 cells
      - -
+   * - B04
+     - merged GDS of commit 6d2c111, sign-off running
+     - +0.046 (flow's extraction)
+     - 0
+     - -0.090 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 1,215,098
+     - 29,153 after repair at global route
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst`` and
-``b03_first_signoff.rst``.
+``b03_first_signoff.rst`` and ``b04_rebuild.rst``.

@@ -10,9 +10,10 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture is the placed design of the placement run in `runs/`.
+The picture is the routed and merged layout of run B04 in `runs/`, built
+from the sources of commit 6d2c111, without fill.
 
 ## Status
 
