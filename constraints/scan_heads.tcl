@@ -2,16 +2,19 @@
 # scan_heads.tcl  Scan-in paths outside shift mode
 # ----------------------------------------------------------------------
 
-# Each chain head takes its scan data from an rx_data pin after stitching
+# After stitching, each chain head takes its scan data from an rx_data
+# pad. The bound goes through the pads' outputs rather than from the
+# ports, so rx_data stays a synchronous input of the line clock.
+set scan_inputs [get_pins -quiet {u_pad_rx_data*/p2c}]
 set chain_heads [get_pins -quiet -hierarchical */SCD]
 
-if {[llength $chain_heads] > 0} {
+if {[llength $scan_inputs] > 0 && [llength $chain_heads] > 0} {
   # Outside shift, scan_en is 0 and no flop selects SCD, but the timer keeps
   # the SCD checks as a line-to-core crossing. The path is bounded by one
   # line period here and timed against the shift clock by shift.sdc.
-  set_max_delay $line_period -ignore_clock_latency -from [get_ports {rx_data[*]}] -to $chain_heads
+  set_max_delay $line_period -ignore_clock_latency -through $scan_inputs -to $chain_heads
   # A crossing has no hold relation
-  set_false_path -hold -from [get_ports {rx_data[*]}] -to $chain_heads
+  set_false_path -hold -through $scan_inputs -to $chain_heads
 }
 
 # Chain 7 passes from the SPI output flop to the line tree and through two
