@@ -32,7 +32,7 @@ come from the bench and mutant runs of commit 9db5770.
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
 | Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
 | Static IR drop at the workload | 1.6% per rail | not computed: the workload's SPI clock was too fast in run B03, since corrected | run B03 | open |
-| Decap | 60% of empty row sites | 70.4% | run B02 | met |
+| Decap | 60% of empty row sites | 70.4% | runs B02, B04 | met |
 | Spare cells | 2% of cell area, every cell within 150 um | 4.35%, 145.5 um | run P02 | met |
 | Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
 | Antenna, LVS | clean | clean | run B03 | met on that layout |
@@ -40,7 +40,7 @@ come from the bench and mutant runs of commit 9db5770.
 | Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5; the check counts the bond pads' TopMetal2 pins | run B03, `make check-route-layers` | open (fault of the check) |
 | Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes | `make stitch scan-sim` | met |
 | Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
-| MBIST | all 14 macros | passes, and fails on an injected stuck bit (synthesized netlist) | `make mbist-sim` | final netlist not yet run |
+| MBIST | all 14 macros | passes on the synthesized and the final netlist of run B04, and fails on an injected stuck bit | `make mbist-sim` | met |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | CI | met |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | CI | met |
 | Equivalence, crossings, structure, gate simulation | pass | pass | run B03 | met on that layout |
