@@ -11,6 +11,7 @@ patience = 3
 # Layout stage, chosen with -D stage=NAME
 [vars]
 stage = "final"
+gds_name = "final"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -285,4 +286,4 @@ workload = "test=workload +bulk_spi_ns=100"
 [files]
 synth = "build/mayfly_tsi/synth.v"
 odb   = "build/mayfly_tsi/$stage.odb"
-gds   = "build/mayfly_tsi/final.gds"
+gds   = "build/mayfly_tsi/$gds_name.gds"
