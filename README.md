@@ -31,11 +31,11 @@ come from the bench and mutant runs of commit 9db5770.
 | Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
 | Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
-| Static IR drop at the workload | 1.6% per rail | not computed: the workload's SPI clock was too fast in run B03, since corrected | run B03 | open |
+| Static IR drop at the workload | 1.6% per rail | 0.52% on VDD, 0.53% on VSS, fed from the pads only | run B04 | met |
 | Decap | 60% of empty row sites | 70.4% | runs B02, B04 | met |
 | Spare cells | 2% of cell area, every cell within 150 um | 4.35%, 145.5 um | run P02 | met |
 | Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
-| Antenna, LVS | clean | clean | run B03 | met on that layout |
+| Antenna, LVS | clean | clean | runs B03, B04 | met |
 | DRC with seal ring and fill | clean | GFil.j 14,172, GFil.d 5, M2Fil.h 4, M3Fil.h 1 | run B03 | open |
 | Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5; the check counts the bond pads' TopMetal2 pins | run B03, `make check-route-layers` | open (fault of the check) |
 | Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes | `make stitch scan-sim` | met |
