@@ -101,6 +101,11 @@ foreach pin {
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
     -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
 }
+
+# Hold buffers ahead of the SRAM inputs are weak and slow their edges, so
+# slew and capacitance are repaired again, then any hold that this costs
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # Wires of every net on a new, moved or resized cell, and of every net
@@ -134,11 +139,15 @@ foreach net [dict values $touched] {
 puts "Nets routed again: [dict size $touched]"
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $build_dir/reports/eco_route_drc.rpt \
-  -or_seed 1 \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -verbose 1
+set route_args [list -output_drc $build_dir/reports/eco_route_drc.rpt -or_seed 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# New wires can break the antenna rules; each round reroutes
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

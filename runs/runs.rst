@@ -56,7 +56,7 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 484,740 cells
      - -
    * - B04
-     - merged GDS of commit 6d2c111, sign-off running
+     - merged GDS of commit 6d2c111, full sign-off
      - +0.046 (flow's extraction)
      - 0
      - -0.090 (flow's extraction)
@@ -64,7 +64,16 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 router violations
      - 1,215,098
      - 29,153 after repair at global route
+   * - B05
+     - ECO on the routed database of B04
+     - -0.208
+     - -0.41
+     - -0.020 (shift, fast)
+     - 0
+     - 0 router violations
+     - -
+     - -
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst`` and
-``b03_first_signoff.rst`` and ``b04_rebuild.rst``.
+``b03_first_signoff.rst``, ``b04_rebuild.rst`` and ``b05_eco.rst``.
