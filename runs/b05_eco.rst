@@ -48,3 +48,16 @@ their edges, and one new wire broke the antenna rule. The ECO now repairs
 slew and capacitance again after hold, then hold once more, and runs the
 antenna rounds of detailed routing after its own route. DRC and LVS were
 not run on this database, since no GDS was streamed from it.
+
+A second ECO (run B06, 8 threads) added the repair after hold and the
+antenna rounds. Antenna is clean again, but setup, hold and slew came out
+as in B05: the second repair saw no slew miss, because the new buffers'
+nets carry no parasitics in the ECO's session, while sign-off extracts
+them. Repair on freshly extracted parasitics after the first route is the
+next step.
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   OPEN  slack        setup/func/slow -0.20851 ns, 3 endpoints; hold/shift/fast -0.020407 ns
+   OPEN  electrical   slew/func/slow 21 pins over, worst u_dm_a0 A_DIN[5] 1.233 ns (at most 0.5952)

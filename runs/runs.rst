@@ -73,6 +73,24 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 router violations
      - -
      - -
+   * - B06
+     - second ECO, with repair after hold and antenna rounds
+     - -0.208
+     - -0.41
+     - -0.020 (shift, fast)
+     - 0
+     - 0 router violations, antenna clean
+     - -
+     - -
+   * - B05 DRC
+     - GDS of B04 with the corrected fill
+     - -
+     - -
+     - -
+     - -
+     - 0 counted (845 bond-pad markers not counted)
+     - -
+     - -
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst`` and

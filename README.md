@@ -17,17 +17,19 @@ from the sources of commit 6d2c111, without fill.
 
 ## Status
 
-The design is not signed off. The last whole sign-off (run B03 in
-`runs/`) ran every check on the first routed layout, which was built from
-an earlier commit; 19 checks passed and the misses stand in
-`signoff/pending` with their figures. A rebuild of the layout from the
-current RTL and constraints is the next sign-off run. Function figures
-come from the bench and mutant runs of commit 9db5770.
+The design is not signed off. The last whole sign-off (run B04 in
+`runs/`) ran every check on the layout rebuilt from the RTL of commit
+6d2c111; function, logic, LVS, antenna, IR drop and the power grid pass,
+DRC passes on its GDS with the corrected fill (run B05), and the misses
+(setup, hold, electrical, three partly extracted spare nets, the routing
+check's count of the bond pads) stand in `signoff/pending` with their
+figures. Function figures come from the bench and mutant runs of commit
+9db5770 and later, which CI repeats.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | WNS +0.391 ns placed; -0.283 ns routed on one SPI-to-core path, since fixed in the RTL | runs P02, B03 | open |
-| Hold at slow and fast | met | -0.028 ns func slow, -0.041 ns shift fast, 9 endpoints | run B03 | open |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | -0.476 ns routed on 4 endpoints; -0.208 ns on 3 after the ECO | runs B04, B06 | open |
+| Hold at slow and fast | met | -0.089 ns routed; after the ECO functional hold is met and shift at fast misses by 0.020 ns on 3 endpoints | runs B04, B06 | open |
 | Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
 | Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
@@ -36,7 +38,7 @@ come from the bench and mutant runs of commit 9db5770.
 | Spare cells | 2% of cell area, every cell within 150 um | 4.35%, 145.5 um | run P02 | met |
 | Utilization at freeze | 53% | 53.7% after placement | run P02 | met |
 | Antenna, LVS | clean | clean | runs B03, B04 | met |
-| DRC with seal ring and fill | clean | GFil.j 14,172, GFil.d 5, M2Fil.h 4, M3Fil.h 1 | run B03 | open |
+| DRC with seal ring and fill | clean | clean, apart from the 845 bond-pad markers that sign-off does not count | run B05 on the GDS of run B04 with the fill of commit 11fb7d9 | met |
 | Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5; the check counts the bond pads' TopMetal2 pins | run B03, `make check-route-layers` | open (fault of the check) |
 | Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes | `make stitch scan-sim` | met |
 | Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
@@ -44,7 +46,8 @@ come from the bench and mutant runs of commit 9db5770.
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | CI | met |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | CI | met |
 | Equivalence, crossings, structure, gate simulation | pass | pass | run B03 | met on that layout |
-| Metal-only ECO | base layers unchanged | not started | | open |
+| Repair ECO on the routed database | last violations fixed | hold fixed, setup and slew still open | runs B05, B06 | open |
+| Metal-only alarm ECO after freeze | base layers unchanged | not started, RTL not frozen | | open |
 | Planned size | about 31,000 cells | 23,173 synthesized, 29,153 after the clock tree and repair | runs P02, rebuild | below plan |
 
 ## Documents
