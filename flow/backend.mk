@@ -2,16 +2,20 @@
 # backend.mk  Clock tree, routing, finishing, GDS and ECO stages
 # ----------------------------------------------------------------------
 
-STAMP_EXTRA_cts          = flow/route_report.tcl
-STAMP_EXTRA_route_global = flow/route_report.tcl
-STAMP_EXTRA_route_detail = flow/route_report.tcl
-STAMP_EXTRA_finish       = flow/route_report.tcl
-STAMP_EXTRA_eco          = flow/route_report.tcl
+STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_route_detail = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_eco          = flow/route_report.tcl flow/backend.mk
 
 export HOLD_SLACK_MARGIN   ?= 0.05
+export ECO_SETUP_MARGIN    ?= 0.05
 export ROUTE_THREADS       ?= 8
 export ROUTE_END_ITERATION ?= 40
 export FINISH_INPUT        ?= 10_route
+
+# The GDS is streamed from the repaired database
+GDS_SOURCE ?= eco
 
 # The clock tree starts from the stitched placement
 export CTS_INPUT ?= $(abspath $(FLOW_BUILD_DIR)/7b_stitch.odb)
@@ -22,7 +26,7 @@ cts: $(FLOW_BUILD_DIR)/8_cts.odb
 global_route: $(FLOW_BUILD_DIR)/9_grt.odb
 detail_route: $(FLOW_BUILD_DIR)/10_route.odb
 finish: $(FLOW_BUILD_DIR)/final.odb
-gds: $(FLOW_BUILD_DIR)/final.gds
+gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds
 backend: gds
 
 $(FLOW_BUILD_DIR)/8_cts.odb: $(FLOW_BUILD_DIR)/7b_stitch.odb $(STAMPS)/cts.stamp
@@ -49,7 +53,6 @@ KIT_SCRIPTS  = $(KIT_KLAYOUT)/tech/scripts
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 
-GDS_SOURCE ?= final
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
            $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(IO_DIR)/lef/sg13g2_io.lef \
            $(PLATFORM_DIR)/lef/bondpad_70x70.lef
@@ -89,21 +92,40 @@ layout-image: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds flow/gds_image.py
 .PHONY: check-backend
 CHECK_FINAL ?= $(FLOW_BUILD_DIR)/$(GDS_SOURCE).odb
 
-check-backend: $(CHECK_FINAL)
+check-backend: $(CHECK_FINAL) $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_slow.spef
 	CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl
 	CHECK_DB=$< $(OPENROAD) scripts/check_decap.tcl
-	CHECK_DB=$< CHECK_SPEF=$(FLOW_BUILD_DIR)/$(GDS_SOURCE).spef $(OPENROAD) scripts/check_clocks.tcl
+	CHECK_DB=$< CHECK_SPEF=$(FLOW_BUILD_DIR)/$(GDS_SOURCE) $(OPENROAD) scripts/check_clocks.tcl
 
 # ======================================================================
 # ECO on the routed database
 # ======================================================================
 
-export ECO_INPUT ?= final
+# Two repair rounds, each on parasitics extracted from its input in a
+# session of its own. The second round sees the nets that the first added.
+STAMP_EXTRA_extract = flow/route_report.tcl flow/backend.mk
 
 eco: $(FLOW_BUILD_DIR)/eco.odb
 
-$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/$(ECO_INPUT).odb $(STAMPS)/eco.stamp
-	$(call RUN_STAGE,eco)
+run_as = mkdir -p $(FLOW_BUILD_DIR)/logs && \
+         $(3) /usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/$(2).time \
+         $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD_DIR)/logs/$(2).log 2>&1 || \
+         { tail -20 $(FLOW_BUILD_DIR)/logs/$(2).log; exit 1; }
 
-$(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v: $(FLOW_BUILD_DIR)/eco.odb
+$(FLOW_BUILD_DIR)/final_slow.spef $(FLOW_BUILD_DIR)/final_fast.spef $(FLOW_BUILD_DIR)/final_typ.spef: $(FLOW_BUILD_DIR)/final.odb
+	test -f $@
+
+$(FLOW_BUILD_DIR)/%_slow.spef: $(FLOW_BUILD_DIR)/%.odb $(STAMPS)/extract.stamp
+	$(call run_as,extract,extract_$*,EXTRACT_INPUT=$*)
+
+$(FLOW_BUILD_DIR)/%_fast.spef $(FLOW_BUILD_DIR)/%_typ.spef: $(FLOW_BUILD_DIR)/%_slow.spef
+	test -f $@
+
+$(FLOW_BUILD_DIR)/eco1.odb: $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final_slow.spef $(STAMPS)/eco.stamp
+	$(call run_as,eco,eco1,ECO_INPUT=final ECO_OUTPUT=eco1)
+
+$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco1.odb $(FLOW_BUILD_DIR)/eco1_slow.spef $(STAMPS)/eco.stamp
+	$(call run_as,eco,eco,ECO_INPUT=eco1 ECO_OUTPUT=eco)
+
+$(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v $(FLOW_BUILD_DIR)/eco_pg.v: $(FLOW_BUILD_DIR)/eco.odb
 	test -f $@

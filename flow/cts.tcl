@@ -70,6 +70,43 @@ clock_tree_synthesis \
   -distance_between_buffers     200 \
   -repair_clock_nets
 
+# The tree builder can leave a root or branch net over the kit's fanout
+# limit of 8 (the SPI root drove 16 in run B04). Its loads are split by
+# position among new buffers of the same drive.
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend loads [list [[$pin getInst] getName]/[[$pin getMTerm] getName] [lindex [[$pin getInst] getLocation] 0]]
+    }
+  }
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  set loads  [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+  set name   [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      lappend pins [get_pins [lindex $load 0]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins \
+      -buffer_name ${name}_split$group -net_name ${name}_split${group}_net
+    [$block findNet ${name}_split${group}_net] setSigType CLOCK
+    incr split
+  }
+  puts "Clock net $name: [llength $loads] loads split over $groups buffers"
+}
+if { $split > 0 } {
+  detailed_placement
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -82,8 +119,10 @@ set register_mean [mean_arrival [core_register_pins]]
 # The macros hang from the pad's net by a tree of their own: a root
 # buffer under the pad, one buffer for each row of macros and one beside
 # each macro's clock pin, outside its halo, which keeps the pin's slew
-# sharp. Delay cells then bring each macro to the planned offset.
-set target_offset 0.70
+# sharp. Delay cells then bring each macro to the planned offset, aimed
+# at the top of the window of 0.5 to 0.9 ns, since the routed SRAM tree
+# arrived up to 0.25 ns later than its estimate in run B04.
+set target_offset 0.80
 set halo_clear    [expr {round(22.0 * $dbu)}]
 set leaf_master   [$db findMaster sg13g2_buf_4]
 
@@ -153,7 +192,7 @@ foreach entry $leaves {
   for {set step 0} {$step < 4} {incr step} {
     set offset [expr {$register_mean - [get_property $pin arrival_max_rise]}]
     puts [format "%-28s step %d offset %.3f ns" [$sram getName] $step $offset]
-    if { $offset - $target_offset < 0.08 } {
+    if { $offset - $target_offset < 0.05 } {
       break
     }
     set cell [expr {$offset - $target_offset > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]

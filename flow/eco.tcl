@@ -38,18 +38,13 @@ puts "Supply pins tied: $tied"
 # Parasitics
 # ======================================================================
 
-# Sign-off's own extraction for each corner when given, else the flow's
-if { [info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)] } {
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
-} else {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_input.spef
-  read_spef -corner slow $build_dir/eco_input.spef
-  read_spef -corner fast $build_dir/eco_input.spef
-}
-report_corners eco_before
+# Each round repairs on parasitics extracted from its input as routed, in
+# a session of its own, so that the nets that an earlier round added are
+# seen too. Repair in the session that read sign-off's parasitics (run
+# B06) saw none of its own new nets.
+read_spef -corner slow $build_dir/$::env(ECO_INPUT)_slow.spef
+read_spef -corner fast $build_dir/$::env(ECO_INPUT)_fast.spef
+report_corners $::env(ECO_OUTPUT)_before
 
 # ======================================================================
 # Repair
@@ -86,7 +81,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100
 
 # In scan shift one clock reaches both sides of the SPI crossings, whose
@@ -98,8 +93,10 @@ foreach pin {
   u_core.u_spi_if.host_wdata[0]$_DFFE_PN0P_/D
 } {
   set name [string map {. _ / _ [ _ ] _ $ _} $pin]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
-    -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
+  if { [$block findInst shift_hold_$name] eq "NULL" } {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+      -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
+  }
 }
 
 # Hold buffers ahead of the SRAM inputs are weak and slow their edges, so
@@ -139,7 +136,7 @@ foreach net [dict values $touched] {
 puts "Nets routed again: [dict size $touched]"
 global_route -end_incremental
 
-set route_args [list -output_drc $build_dir/reports/eco_route_drc.rpt -or_seed 1 \
+set route_args [list -output_drc $build_dir/reports/$::env(ECO_OUTPUT)_route_drc.rpt -or_seed 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
@@ -148,12 +145,14 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route {*}$route_args
 }
-check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+check_antennas -report_file $build_dir/reports/$::env(ECO_OUTPUT)_antennas.rpt
 
 filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-write_db      $build_dir/eco.odb
-write_def     $build_dir/eco.def
-write_verilog $build_dir/eco.v
+set output $::env(ECO_OUTPUT)
+write_db      $build_dir/$output.odb
+write_def     $build_dir/$output.def
+write_verilog $build_dir/$output.v
+write_verilog -include_pwr_gnd $build_dir/${output}_pg.v

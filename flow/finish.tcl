@@ -59,11 +59,7 @@ write_verilog -include_pwr_gnd $build_dir/final_pg.v
 # Extracted timing
 # ======================================================================
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+extract_corners final
 
 report_clock_skew
 report_corners final

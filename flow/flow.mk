@@ -6,12 +6,19 @@ include flow/config.mk
 
 export FLOW_BUILD_DIR     ?= build/mayfly_tsi
 export FLOW_SDC           ?= constraints/flow.sdc
-# Core side for 53% utilization: cells and macros after global placement
-# (1,137,000 um2 on a 1,540 um core) over 0.53 is 2,146,000 um2, 1,465 um
-export CORE_SIZE          ?= 1465
+# Core side for 53% utilization of the frozen RTL: cells and macros after
+# global placement (1,147,797 um2 on a 1,465 um core) over 0.53 is
+# 2,165,655 um2, a side of 1,471.6 um
+export CORE_SIZE          ?= 1472
 export PLACE_DENSITY      ?= 0.60
 export SPARE_PITCH        ?= 140
-export SETUP_SLACK_MARGIN ?= 0.0
+# Repair aims past the flow's own estimate, which read 0.5 ns better than
+# sign-off's extraction on the routed layout of run B04
+export SETUP_SLACK_MARGIN ?= 0.30
+# Sign-off extracts the flow's rules at maximum RC for the slow corner and
+# minimum RC for the fast one, about 11% from nominal
+export RC_SLOW_FACTOR     ?= 1.11
+export RC_FAST_FACTOR     ?= 0.89
 ORFS_WORK_DIR             ?= build/orfs
 
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -38,7 +45,7 @@ place: $(FLOW_BUILD_DIR)/7_place.odb
 # ORFS stops after Yosys; the project's stages take over from its netlist
 # Stages depend on the content of their inputs, through stamps
 STAMPS = $(FLOW_BUILD_DIR)/stamps
-STAGE_INPUTS = flow/setup.tcl flow/config.mk $(wildcard constraints/*)
+STAGE_INPUTS = flow/setup.tcl flow/config.mk flow/flow.mk $(wildcard constraints/*)
 
 .PHONY: FORCE
 FORCE:

@@ -37,5 +37,5 @@ if {$corner eq "typ"} {
   write_abstract_lef $out_dir/mayfly_tsi.lef
   write_verilog $out_dir/mayfly_tsi.v
   write_sdc -no_timestamp $out_dir/mayfly_tsi.sdc
-  file copy -force $::env(VIEW_SPEF) $out_dir/mayfly_tsi.spef
 }
+file copy -force $::env(VIEW_SPEF) $out_dir/mayfly_tsi_$corner.spef

@@ -15,8 +15,8 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 if { $spef ne "" } {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef -corner slow ${spef}_slow.spef
+  read_spef -corner fast ${spef}_fast.spef
 } else {
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock  -layer Metal5
