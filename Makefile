@@ -59,20 +59,21 @@ check-strobe: build/mayfly_tsi/synth.v
 
 # Signal wiring on Metal1 to Metal5, in place of the routing check's
 # count of the bond pads
-check-route-layers: build/mayfly_tsi/final.def
+check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
 # Hand-off views beside the GDS: LEF, Liberty for each corner, netlist,
 # SPEF and SDC, each corner in a session of its own
 VIEW_DIR = build/mayfly_tsi/views
+VIEW_SRC = build/mayfly_tsi/$(GDS_SOURCE)
 
-views: build/mayfly_tsi/final.odb
+views: $(VIEW_SRC).odb $(VIEW_SRC)_slow.spef $(VIEW_SRC).gds
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=build/mayfly_tsi/final.odb \
-	  VIEW_SPEF=build/mayfly_tsi/final.spef openroad -no_init -exit flow/views.tcl \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_SRC).odb \
+	  VIEW_SPEF=$(VIEW_SRC)_$$corner.spef openroad -no_init -exit flow/views.tcl \
 	  > build/mayfly_tsi/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp build/mayfly_tsi/final.gds $(VIEW_DIR)/mayfly_tsi.gds
+	cp $(VIEW_SRC).gds $(VIEW_DIR)/mayfly_tsi.gds
 
 # Every level from a clean checkout to GDS, the project's own checks, then
 # the whole sign-off
@@ -80,7 +81,7 @@ signoff:
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-strobe check-backend check-route-layers
 	$(MAKE) scan-sim reset-sim
-	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/final_sim.v
+	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v
 	$(MAKE) views
 	signoff run $(CONFIG) -j 8
 
@@ -89,3 +90,9 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# ======================================================================
+# ECO after freeze
+# ======================================================================
+
+include flow/eco_lomf.mk

@@ -70,6 +70,25 @@ clock_tree_synthesis \
   -distance_between_buffers     200 \
   -repair_clock_nets
 
+# The register tree starts behind a delay cell beside its root buffer.
+# The macros' own tree is three buffers deep and arrived only 0.47 to
+# 0.61 ns ahead of the registers in run B04, against the planned 0.5 to
+# 0.9 ns, so the registers are moved later by about 0.3 ns at the slow
+# corner. Placed before the tree, the cell was taken for its root.
+foreach pin [$core_clock_net getITerms] {
+  if { ![$pin isInputSignal] } {
+    continue
+  }
+  set root [$pin getInst]
+  set register_delay [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 \
+    -net [$core_clock_net getName] -load_pins [get_pins [$root getName]/[[$pin getMTerm] getName]] \
+    -buffer_name clkdly_core_regs -net_name clkdly_core_regs_net]]]
+  [[$register_delay findITerm X] getNet] setSigType CLOCK
+  $register_delay setLocation {*}[$root getLocation]
+  puts "Register tree root [$root getName] behind [$register_delay getName]"
+}
+detailed_placement
+
 # The tree builder can leave a root or branch net over the kit's fanout
 # limit of 8 (the SPI root drove 16 in run B04). Its loads are split by
 # position among new buffers of the same drive.
@@ -96,9 +115,9 @@ foreach net [$block getNets] {
     foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
       lappend pins [get_pins [lindex $load 0]]
     }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins \
-      -buffer_name ${name}_split$group -net_name ${name}_split${group}_net
-    [$block findNet ${name}_split${group}_net] setSigType CLOCK
+    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -load_pins $pins -buffer_name ${name}_split$group -net_name ${name}_split${group}_net]]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
     incr split
   }
   puts "Clock net $name: [llength $loads] loads split over $groups buffers"

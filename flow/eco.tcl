@@ -93,7 +93,8 @@ foreach pin {
   u_core.u_spi_if.host_wdata[0]$_DFFE_PN0P_/D
 } {
   set name [string map {. _ / _ [ _ ] _ $ _} $pin]
-  if { [$block findInst shift_hold_$name] eq "NULL" } {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if { ![string match shift_hold_* [get_full_name $driver]] } {
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
       -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
   }

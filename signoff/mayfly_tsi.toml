@@ -10,8 +10,8 @@ patience = 3
 
 # Layout stage, chosen with -D stage=NAME
 [vars]
-stage = "final"
-gds_name = "final"
+stage = "eco"
+gds_name = "eco"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -50,6 +50,16 @@ figures. Function figures come from the bench and mutant runs of commit
 | Metal-only alarm ECO after freeze | base layers unchanged | not started, RTL not frozen | | open |
 | Planned size | about 31,000 cells | 23,173 synthesized, 29,153 after the clock tree and repair | runs P02, rebuild | below plan |
 
+## RTL freeze
+
+The RTL is frozen at commit 6d2c111. The core is sized from that RTL for
+53% utilization after global placement, 1,472 um square, and the die is
+2,192 um square, 4,804,864 um2 (specification section 11; core sizing in
+commit 2c5cf62). A later RTL change needs a reason from a report, a review
+row or a failing test. The sticky loss-of-multiframe alarm that follows
+freeze is a metal-only ECO, with its RTL and bench change kept as a patch
+in `eco/`.
+
 ## Documents
 
 | Document | Contents |
