@@ -5,7 +5,7 @@
 STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_route_detail = flow/route_report.tcl flow/backend.mk
-STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
 STAMP_EXTRA_eco          = flow/route_report.tcl flow/backend.mk
 
 export HOLD_SLACK_MARGIN   ?= 0.05
@@ -101,9 +101,10 @@ check-backend: $(CHECK_FINAL) $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_slow.spef
 # ECO on the routed database
 # ======================================================================
 
-# Two repair rounds, each on parasitics extracted from its input in a
-# session of its own. The second round sees the nets that the first added.
-STAMP_EXTRA_extract = flow/route_report.tcl flow/backend.mk
+# Three repair rounds, each on parasitics extracted from its input in a
+# session of its own: functional, then hold in scan shift, then functional
+# again. Each round sees the nets that the one before it added.
+STAMP_EXTRA_extract = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
 
 eco: $(FLOW_BUILD_DIR)/eco.odb
 
@@ -122,10 +123,13 @@ $(FLOW_BUILD_DIR)/%_fast.spef $(FLOW_BUILD_DIR)/%_typ.spef: $(FLOW_BUILD_DIR)/%_
 	test -f $@
 
 $(FLOW_BUILD_DIR)/eco1.odb: $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final_slow.spef $(STAMPS)/eco.stamp
-	$(call run_as,eco,eco1,ECO_INPUT=final ECO_OUTPUT=eco1)
+	$(call run_as,eco,eco1,ECO_MODE=func ECO_INPUT=final ECO_OUTPUT=eco1)
 
-$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco1.odb $(FLOW_BUILD_DIR)/eco1_slow.spef $(STAMPS)/eco.stamp
-	$(call run_as,eco,eco,ECO_INPUT=eco1 ECO_OUTPUT=eco)
+$(FLOW_BUILD_DIR)/eco2.odb: $(FLOW_BUILD_DIR)/eco1.odb $(FLOW_BUILD_DIR)/eco1_slow.spef $(STAMPS)/eco.stamp
+	$(call run_as,eco,eco2,ECO_MODE=shift ECO_INPUT=eco1 ECO_OUTPUT=eco2)
+
+$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco2.odb $(FLOW_BUILD_DIR)/eco2_slow.spef $(STAMPS)/eco.stamp
+	$(call run_as,eco,eco,ECO_MODE=func ECO_INPUT=eco2 ECO_OUTPUT=eco)
 
 $(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v $(FLOW_BUILD_DIR)/eco_pg.v: $(FLOW_BUILD_DIR)/eco.odb
 	test -f $@

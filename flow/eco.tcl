@@ -5,6 +5,9 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 set ::clock_tree_built 1
+if { $::env(ECO_MODE) eq "shift" } {
+  set ::env(FLOW_SDC) constraints/shift.sdc
+}
 load_stage $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
 
@@ -80,30 +83,22 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns 100
+if { $::env(ECO_MODE) eq "shift" } {
+  # Scan shift clocks every domain from one pin, through trees that the
+  # functional constraints never compare, so their crossings get hold
+  # repair against the shift constraints alone
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100
 
-# In scan shift one clock reaches both sides of the SPI crossings, whose
-# hold the functional constraints leave out. A delay cell ahead of each
-# receiving flop holds them.
-foreach pin {
-  u_core.u_spi_if.u_done_sync.meta$_DFF_PN0_/D
-  u_core.u_spi_if.u_req_sync.meta$_DFF_PN0_/D
-  u_core.u_spi_if.host_wdata[0]$_DFFE_PN0P_/D
-} {
-  set name [string map {. _ / _ [ _ ] _ $ _} $pin]
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
-  if { ![string match shift_hold_* [get_full_name $driver]] } {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
-      -load_pins [get_pins $pin] -buffer_name shift_hold_$name -net_name shift_hold_${name}_net
-  }
+  # Hold buffers ahead of the SRAM inputs are weak and slow their edges,
+  # so slew and capacitance are repaired again, then any hold that this
+  # costs
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
-
-# Hold buffers ahead of the SRAM inputs are weak and slow their edges, so
-# slew and capacitance are repaired again, then any hold that this costs
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # Wires of every net on a new, moved or resized cell, and of every net

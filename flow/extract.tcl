@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/extract_corners.tcl
 set ::clock_tree_built 1
 load_stage $::env(EXTRACT_INPUT)
 set_propagated_clock [all_clocks]

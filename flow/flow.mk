@@ -15,10 +15,6 @@ export SPARE_PITCH        ?= 140
 # Repair aims past the flow's own estimate, which read 0.5 ns better than
 # sign-off's extraction on the routed layout of run B04
 export SETUP_SLACK_MARGIN ?= 0.30
-# Sign-off extracts the flow's rules at maximum RC for the slow corner and
-# minimum RC for the fast one, about 11% from nominal
-export RC_SLOW_FACTOR     ?= 1.11
-export RC_FAST_FACTOR     ?= 0.89
 ORFS_WORK_DIR             ?= build/orfs
 
 ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
