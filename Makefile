@@ -39,6 +39,7 @@ function:
 include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
+include flow/eco.mk
 
 # ======================================================================
 # Continuous integration and sign-off

@@ -1,15 +1,13 @@
 # ----------------------------------------------------------------------
-# backend.mk  Clock tree, routing, finishing, GDS and ECO stages
+# backend.mk  Clock tree, routing, finishing and GDS stages
 # ----------------------------------------------------------------------
 
 STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_route_detail = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
-STAMP_EXTRA_eco          = flow/route_report.tcl flow/backend.mk
 
 export HOLD_SLACK_MARGIN   ?= 0.05
-export ECO_SETUP_MARGIN    ?= 0.05
 export ROUTE_THREADS       ?= 8
 export ROUTE_END_ITERATION ?= 40
 export FINISH_INPUT        ?= 10_route
@@ -96,40 +94,3 @@ check-backend: $(CHECK_FINAL) $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_slow.spef
 	CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl
 	CHECK_DB=$< $(OPENROAD) scripts/check_decap.tcl
 	CHECK_DB=$< CHECK_SPEF=$(FLOW_BUILD_DIR)/$(GDS_SOURCE) $(OPENROAD) scripts/check_clocks.tcl
-
-# ======================================================================
-# ECO on the routed database
-# ======================================================================
-
-# Three repair rounds, each on parasitics extracted from its input in a
-# session of its own: functional, then hold in scan shift, then functional
-# again. Each round sees the nets that the one before it added.
-STAMP_EXTRA_extract = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
-
-eco: $(FLOW_BUILD_DIR)/eco.odb
-
-run_as = mkdir -p $(FLOW_BUILD_DIR)/logs && \
-         $(3) /usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/$(2).time \
-         $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD_DIR)/logs/$(2).log 2>&1 || \
-         { tail -20 $(FLOW_BUILD_DIR)/logs/$(2).log; exit 1; }
-
-$(FLOW_BUILD_DIR)/final_slow.spef $(FLOW_BUILD_DIR)/final_fast.spef $(FLOW_BUILD_DIR)/final_typ.spef: $(FLOW_BUILD_DIR)/final.odb
-	test -f $@
-
-$(FLOW_BUILD_DIR)/%_slow.spef: $(FLOW_BUILD_DIR)/%.odb $(STAMPS)/extract.stamp
-	$(call run_as,extract,extract_$*,EXTRACT_INPUT=$*)
-
-$(FLOW_BUILD_DIR)/%_fast.spef $(FLOW_BUILD_DIR)/%_typ.spef: $(FLOW_BUILD_DIR)/%_slow.spef
-	test -f $@
-
-$(FLOW_BUILD_DIR)/eco1.odb: $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final_slow.spef $(STAMPS)/eco.stamp
-	$(call run_as,eco,eco1,ECO_MODE=func ECO_INPUT=final ECO_OUTPUT=eco1)
-
-$(FLOW_BUILD_DIR)/eco2.odb: $(FLOW_BUILD_DIR)/eco1.odb $(FLOW_BUILD_DIR)/eco1_slow.spef $(STAMPS)/eco.stamp
-	$(call run_as,eco,eco2,ECO_MODE=shift ECO_INPUT=eco1 ECO_OUTPUT=eco2)
-
-$(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco2.odb $(FLOW_BUILD_DIR)/eco2_slow.spef $(STAMPS)/eco.stamp
-	$(call run_as,eco,eco,ECO_MODE=func ECO_INPUT=eco2 ECO_OUTPUT=eco)
-
-$(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v $(FLOW_BUILD_DIR)/eco_pg.v: $(FLOW_BUILD_DIR)/eco.odb
-	test -f $@

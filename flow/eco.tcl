@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/eco_sizing.tcl
 set ::clock_tree_built 1
 if { $::env(ECO_MODE) eq "shift" } {
   set ::env(FLOW_SDC) constraints/shift.sdc
@@ -89,15 +90,14 @@ if { $::env(ECO_MODE) eq "shift" } {
   # repair against the shift constraints alone
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 } else {
-  repair_design -slew_margin 20 -cap_margin 20
+  # Slew and capacitance are repaired by sizing, not by repair_design,
+  # whose new nets carry no parasitics in this session. On the routed
+  # layout of run B07 it buffered 420 um wires to the SRAM inputs with
+  # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns.
+  repair_electrical_by_sizing 3
   repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100
-
-  # Hold buffers ahead of the SRAM inputs are weak and slow their edges,
-  # so slew and capacitance are repaired again, then any hold that this
-  # costs
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_electrical_by_sizing 3
 }
 detailed_placement
 
