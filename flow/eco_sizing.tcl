@@ -40,34 +40,41 @@ proc electrical_violators {} {
 # the pin. Sizing adds no net, so the extracted parasitics stay valid.
 proc repair_electrical_by_sizing {rounds} {
   set block [ord::get_db_block]
+  set buffered {}
   for {set round 0} {$round < $rounds} {incr round} {
     set violators [electrical_violators]
     puts "Sizing round $round: [llength $violators] pins over their limits"
-    if { $violators eq {} } {
-      return
-    }
     set done {}
+    set changed 0
     foreach name $violators {
       set pin    [get_pins $name]
       set net    [get_nets -of_objects $pin]
       set driver [get_pins -of_objects $net -filter "direction == output"]
-      if { $driver eq "" } {
+      if { $driver eq "" || [lsearch -exact $done [get_full_name $driver]] >= 0 } {
         continue
       }
-      set inst   [get_cells -of_objects $driver]
-      set iname  [get_full_name $inst]
-      if { [lsearch -exact $done $iname] >= 0 } {
-        continue
-      }
-      lappend done $iname
-      set db_inst [$block findInst $iname]
+      lappend done [get_full_name $driver]
+      set inst    [get_cells -of_objects $driver]
+      set db_inst [sta::sta_to_db_inst $inst]
+
+      # The macro's net keeps its extracted wire until it is routed
+      # again, so a buffered output still reads over its limit here
       if { [[$db_inst getMaster] isBlock] } {
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 \
-          -net [get_full_name $net] -load_pins $loads -buffer_name macro_out -net_name macro_out_net]]]
-        set box    [[$db_inst findITerm [get_property $driver lib_pin_name]] getBBox]
+        if { [lsearch -exact $buffered [get_full_name $driver]] >= 0 } {
+          continue
+        }
+        lappend buffered [get_full_name $driver]
+        set pin_name [get_property $driver lib_pin_name]
+        foreach iterm [$db_inst getITerms] {
+          if { [[$iterm getMTerm] getName] eq $pin_name } {
+            set box [$iterm getBBox]
+          }
+        }
+        set loads  [get_pins -of_objects $net -filter "direction == input"]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+          -net [get_full_name $net] -load_pins $loads -buffer_name macro_out -net_name macro_out_net]]
         set outline [$db_inst getBBox]
-        set clear  [expr {round(24.0 * [$block getDbUnitsPerMicron])}]
+        set clear   [expr {round(24.0 * [$block getDbUnitsPerMicron])}]
         if { [$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] } {
           set y [expr {[$outline yMin] - $clear - [[$buffer getMaster] getHeight]}]
         } else {
@@ -75,16 +82,22 @@ proc repair_electrical_by_sizing {rounds} {
         }
         $buffer setLocation [$box xMin] $y
         puts "  buffer [$buffer getName] at macro output $name"
+        incr changed
         continue
       }
+
       set master [get_property $inst ref_name]
       set larger [larger_master $master]
       if { $larger ne "" } {
-        replace_cell $iname $larger
-        puts "  $iname $master -> $larger for $name"
+        replace_cell [get_full_name $inst] $larger
+        puts "  [get_full_name $inst] $master -> $larger for $name"
+        incr changed
       }
+    }
+    if { $changed == 0 } {
+      break
     }
     detailed_placement
   }
-  puts "Sizing left [llength [electrical_violators]] pins over their limits"
+  puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $buffered] of them behind new macro output buffers"
 }
