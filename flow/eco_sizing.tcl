@@ -38,9 +38,10 @@ proc electrical_violators {} {
 
 # Each miss gets a larger driver, or, behind a macro output, a buffer at
 # the pin. Sizing adds no net, so the extracted parasitics stay valid.
+set ::buffered_macro_pins {}
+
 proc repair_electrical_by_sizing {rounds} {
   set block [ord::get_db_block]
-  set buffered {}
   for {set round 0} {$round < $rounds} {incr round} {
     set violators [electrical_violators]
     puts "Sizing round $round: [llength $violators] pins over their limits"
@@ -60,10 +61,10 @@ proc repair_electrical_by_sizing {rounds} {
       # The macro's net keeps its extracted wire until it is routed
       # again, so a buffered output still reads over its limit here
       if { [[$db_inst getMaster] isBlock] } {
-        if { [lsearch -exact $buffered [get_full_name $driver]] >= 0 } {
+        if { [lsearch -exact $::buffered_macro_pins [get_full_name $driver]] >= 0 } {
           continue
         }
-        lappend buffered [get_full_name $driver]
+        lappend ::buffered_macro_pins [get_full_name $driver]
         set pin_name [get_property $driver lib_pin_name]
         foreach iterm [$db_inst getITerms] {
           if { [[$iterm getMTerm] getName] eq $pin_name } {
@@ -99,5 +100,5 @@ proc repair_electrical_by_sizing {rounds} {
     }
     detailed_placement
   }
-  puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $buffered] of them behind new macro output buffers"
+  puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $::buffered_macro_pins] macro outputs buffered"
 }
