@@ -93,9 +93,8 @@ if { $::env(ECO_MODE) eq "shift" } {
   # Slew and capacitance are repaired by sizing, not by repair_design,
   # whose new nets carry no parasitics in this session. On the routed
   # layout of run B07 it buffered 420 um wires to the SRAM inputs with
-  # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns.
-  # Setup is repaired by sizing and pin swaps alone. Buffer removal on
-  # the first trial of this round left one register driving 17 loads.
+  # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns. Setup is
+  # repaired by sizing and pin swaps alone, for the same reason.
   repair_electrical_by_sizing 3
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning

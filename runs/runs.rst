@@ -91,7 +91,16 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - -
      - -
+   * - B07
+     - frozen RTL on the 1,472 um core, finished layout
+     - +0.032 (sign-off's timing)
+     - 0
+     - -0.290 (shift, slow, 41 endpoints)
+     - 0
+     - 0 router violations
+     - 1,217,675
+     - -
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
-``b01_clock_tree.rst``, ``b02_first_route.rst`` and
-``b03_first_signoff.rst``, ``b04_rebuild.rst`` and ``b05_eco.rst``.
+``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
+``b04_rebuild.rst``, ``b05_eco.rst`` and ``b07_rebuild.rst``.
