@@ -24,7 +24,7 @@ eco-lomf: eco-lomf-src eco-lomf-synth check-base-xor
 # ======================================================================
 
 # The frozen sources stay as they are, and the patch goes to a copy
-LOMF_INPUTS = $(LOMF_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
+LOMF_INPUTS = $(LOMF_PATCH) design.json flow/config.mk $(wildcard rtl/*.sv tb/*.sv model/*.sv constraints/* doc/*.rst)
 
 eco-lomf-src: $(LOMF_DIR)/design.json
 
@@ -57,7 +57,7 @@ eco-lomf-synth: $(LOMF_SRC)/.patched
 # Spare gates rewired on the frozen database
 # ======================================================================
 
-$(LOMF_DIR)/lomf.odb: $(LOMF_START) flow/eco_lomf.tcl flow/setup.tcl flow/route_report.tcl
+$(LOMF_DIR)/lomf.odb: $(LOMF_START) flow/eco_lomf.tcl flow/setup.tcl flow/route_report.tcl flow/extract_corners.tcl
 	mkdir -p $(LOMF_DIR)/logs
 	FLOW_BUILD_DIR=$(LOMF_DIR) ECO_LOMF_INPUT=$(LOMF_START) NUM_CORES=$(LOMF_THREADS) \
 	  ROUTE_THREADS=$(LOMF_THREADS) /usr/bin/time -f "%e s %M kB" -o $(LOMF_DIR)/logs/eco_lomf.time \

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/extract_corners.tcl
 set ::clock_tree_built 1
 
 read_db $::env(ECO_LOMF_INPUT)
@@ -142,7 +143,7 @@ foreach inst [list $done $returned $busy] {
   lappend xs $x
   lappend ys $y
 }
-set cluster [list [expr {([join $xs +]) / 3}] [expr {([join $ys +]) / 3}]]
+set cluster [list [expr {[tcl::mathop::+ {*}$xs] / 3}] [expr {[tcl::mathop::+ {*}$ys] / 3}]]
 lassign [nearest_gates $block $cluster {nand mux}] nand mux
 lassign [nearest_gates $block [center $flop] {aoi inv}] aoi inv
 foreach inst [list $nand $mux $aoi $inv] {
@@ -235,13 +236,21 @@ if { $violations > 0 } {
 
 set cells_after [instance_list $block]
 if { $cells_after ne $cells_before } {
-  set before_names [lmap entry $cells_before {lindex $entry 0}]
-  set after_names  [lmap entry $cells_after {lindex $entry 0}]
-  puts "Cells before [llength $cells_before], after [llength $cells_after]"
+  array set start_cells {}
+  foreach entry $cells_before {
+    set start_cells([lindex $entry 0]) $entry
+  }
   foreach entry $cells_after {
-    if { [lsearch -exact -sorted $cells_before $entry] < 0 } {
-      puts "Changed or new: $entry"
+    set name [lindex $entry 0]
+    if { ![info exists start_cells($name)] } {
+      puts "Added: $entry"
+    } elseif { $start_cells($name) ne $entry } {
+      puts "Changed: $start_cells($name) to $entry"
     }
+    unset -nocomplain start_cells($name)
+  }
+  foreach name [array names start_cells] {
+    puts "Removed: $start_cells($name)"
   }
   error "ECO-LOMF: cells were added, removed, moved or resized"
 }
