@@ -77,14 +77,19 @@ views: $(VIEW_SRC).odb $(VIEW_SRC)_slow.spef $(VIEW_SRC).gds
 	cp $(VIEW_SRC).gds $(VIEW_DIR)/mayfly_tsi.gds
 
 # Every level from a clean checkout to GDS, the project's own checks, then
-# the whole sign-off
+# the whole sign-off of the frozen layout and of the ECO after freeze. A
+# failing check does not stop the ones after it, and fails the target.
 signoff:
 	$(MAKE) gds
-	$(MAKE) check-floorplan check-strobe check-backend check-route-layers
-	$(MAKE) scan-sim reset-sim
-	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v
-	$(MAKE) views
-	signoff run $(CONFIG) -j 8
+	status=0; \
+	$(MAKE) -k check-floorplan check-strobe check-backend check-route-layers || status=1; \
+	$(MAKE) -k scan-sim reset-sim || status=1; \
+	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	$(MAKE) eco-lomf eco-lomf-bench || status=1; \
+	signoff run signoff/mayfly_tsi_lomf.toml -j 8 || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
