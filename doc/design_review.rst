@@ -56,7 +56,7 @@ and that test's result. A row stays open until its test exists and passes.
      - Macros clocked about 0.7 ns ahead, delay cells for the rest, BIST
        port tied off.
      - hold at slow and fast after the clock tree
-     - open, -0.028 ns on 4 SRAM inputs (run B03)
+     - pass, functional hold met at every SRAM input (run B08)
    * - DR-6
      - ``spi_sclk`` is idle while ``spi_cs_n`` is high, so a reset or an
        aborted transfer needs edges that never come.
@@ -101,7 +101,9 @@ and that test's result. A row stays open until its test exists and passes.
      - A read-complete strobe after the last data bit is in the RTL before
        freeze.
      - bench run ``spi`` (aborted read, event during a read); ECO bench
-     - pass before freeze; ECO bench not built
+       run ``lomf_sticky`` (reads aborted after 30 and 39 clocks, then a
+       full read that returns 1)
+     - pass (run E01)
    * - R2-1
      - Clock drift alone moves an egress read across its source's page flip
        from frame to frame, losing one frame and repeating another.
@@ -116,8 +118,9 @@ and that test's result. A row stays open until its test exists and passes.
      - serious
      - Clear-on-read clears only what the read returned. Events after the
        capture are kept.
-     - bench run ``spi``; ECO bench
-     - pass for the clear-on-read fields; ECO not built
+     - bench run ``spi``; ECO bench run ``lomf_sticky`` (a read captured
+       as 0 while an alarm comes and goes)
+     - pass (run E01)
    * - R2-3
      - A failed tributary keeps sending its last frame as valid data.
      - serious
