@@ -100,7 +100,26 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 router violations
      - 1,217,675
      - -
+   * - B08
+     - three ECO rounds on B07, merged GDS, whole sign-off
+     - +0.027
+     - 0
+     - -0.040 (shift, slow, 2 endpoints)
+     - 0
+     - 0 router violations; DRC not finished at this commit
+     - 1,218,734
+     - 26,766 logic cells
+   * - E01
+     - metal-only LOMF ECO on the database of B08
+     - +5.874 on the ECO path
+     - -
+     - +0.560 on the ECO path (fast)
+     - 0
+     - 0 router violations
+     - -
+     - 0 added, moved or resized
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
-``b04_rebuild.rst``, ``b05_eco.rst`` and ``b07_rebuild.rst``.
+``b04_rebuild.rst``, ``b05_eco.rst``, ``b07_rebuild.rst``,
+``b08_eco_signoff.rst`` and ``e01_lomf_eco.rst``.
