@@ -34,8 +34,8 @@ sign-off ran on it with ``--record`` at 10 jobs.
      - 2
      - 925
 
-The flow's extraction of the last round reads +0.027 ns of setup and
-+0.051 ns of hold, the same as sign-off's figures below. One slew miss
+The flow's extraction of the repaired database reads +0.042 ns of setup
+and +0.051 ns of hold, the same as sign-off's figures below. One slew miss
 remains because its driver, the address register ``u_dm_a0.addr_q[5]``,
 which synthesis shares between the four upper data memories, is already
 the largest scan flop, ``sg13g2_sdfrbpq_2``. The round on the shift
@@ -95,11 +95,25 @@ missed it in run B04, sits inside it.
      - 0.506
 
 Sign-off of this layout (``signoff run signoff/mayfly_tsi.toml -j 10
---record``) passed lock, design, size, structure, equivalence, antenna,
-crossings, grid, corners, bench, macros, placement, coverage, gatesim,
-constrained, clocks, exceptions, sdc, LVS, power, IR drop (0.56% on VDD,
-0.54% on VSS), rtl and mutants (26 of 30, 19 of 20). Setup slack is
-+0.027 ns at the slow corner. Parasitics, electrical and slack are open
-with the misses above. Its DRC, whose extra rules run on one core, and
-its routing check had not reported when this record was written, so
-``runs/signoff.csv`` is not written yet.
+--record``) took 70 minutes, 42 of them in the DRC deck's extra rules on
+one core. It passed 25 checks: lock, design, size, structure,
+equivalence, rtl, crossings, gatesim, bench, coverage, mutants (26 of 30,
+19 of 20), placement, macros, grid, antenna, power (48.1 mW), IR drop
+(0.56% on VDD, 0.54% on VSS), DRC, LVS, corners, clocks, constrained,
+exceptions, sdc and goals. DRC counts nothing but the 845 bond-pad
+markers that it leaves out.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4194 s
+   OPEN  routing      5 of 6 items passed (top_layer: the 40 bond pads on TopMetal2)
+   OPEN  parasitics   spare_00_08_tie1_lo partly extracted
+   OPEN  electrical   slew/func/slow: u_core.u_dm_a1.u_sram/A_ADDR[5] 0.6248 ns (at most 0.5952)
+   OPEN  slack        hold/shift/slow: -0.039746 ns on 2 endpoints
+   figures: setup_slack_ns=0.042099 hold_slack_ns=-0.039746 power_mw=48.064
+            die_area_um2=4.8049e+06 core_area_um2=2.1584e+06 cell_area_um2=4.8866e+05
+
+Setup slack is +0.042 ns at the slow corner in func and mbist, +0.123 ns
+in shift. The run wrote ``runs/signoff.csv``, and its record check failed
+only because the pending row that had stood for the missing file was
+still listed. That row is removed.

@@ -102,11 +102,11 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - -
    * - B08
      - three ECO rounds on B07, merged GDS, whole sign-off
-     - +0.027
+     - +0.042
      - 0
      - -0.040 (shift, slow, 2 endpoints)
      - 0
-     - 0 router violations; DRC not finished at this commit
+     - 0 counted (845 bond-pad markers not counted)
      - 1,218,734
      - 26,766 logic cells
    * - E01

@@ -21,11 +21,12 @@ the documents.
 ## Status
 
 The design is not signed off. The last whole sign-off (run B08 in
-`runs/`) runs every check on the GDS streamed from the repair ECO's
-database of the frozen RTL, and its DRC and routing checks had not
-finished at this commit. Function, coverage, mutants, equivalence,
-gate simulation, crossings, LVS, antenna, the power grid, power and IR
-drop pass, and setup is met in every mode and corner. The misses stand in
+`runs/`) ran every check on the GDS streamed from the repair ECO's
+database of the frozen RTL and ended SIGNOFF FAIL, its record check
+failing only on a pending row that the run made stale (removed since).
+Function, coverage, mutants, equivalence, gate simulation, crossings,
+DRC, LVS, antenna, the power grid, power and IR drop pass, and setup is
+met in every mode and corner. The misses stand in
 `signoff/pending` with their figures: shift-mode hold on two scan-in
 paths, one SRAM address slew, one partly extracted spare tie net, the
 routing check's count of the bond pads, and the project's SRAM clock
@@ -33,7 +34,7 @@ offset check on the north row.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.027 ns of setup slack, every mode and corner | run B08 | met |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.042 ns of setup slack, every mode and corner | run B08 | met |
 | Hold at slow and fast | met | functional and MBIST met; scan shift at slow -0.040 ns on 2 scan-in endpoints from `rx_data[0]` | run B08 | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | one SRAM address pin at 0.625 ns against 0.595 ns at slow; capacitance and fanout met | run B08 | open |
 | Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
@@ -44,8 +45,8 @@ offset check on the north row.
 | Spare cells | 2% of cell area, every cell within 150 um | 4.34%, 147.1 um | run B07, placed design | met |
 | Utilization at freeze | 53% | 53.2% after global placement on the 1,472 um core | run B07 | met |
 | Antenna, LVS | clean | clean | run B08 | met |
-| DRC with seal ring and fill | clean | not finished for run B08 at this commit (the kit's extra rules ran on one core for over 50 minutes); run B05 found it clean on the GDS of run B04 | runs B05, B08 | open |
-| Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5 (`make check-route-layers`, run B08); sign-off's routing check had not reported at this commit, and counted the bond pads' TopMetal2 pins in run B03 | runs B03, B08 | open (fault of the check) |
+| DRC with seal ring and fill | clean | clean, apart from the 845 bond-pad markers that sign-off does not count | run B08 | met |
+| Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5 (`make check-route-layers`); the check counts the 40 bond pads' TopMetal2 pins, again in run B08 | run B08 | open (fault of the check) |
 | Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes on the ECO's netlist | run B08, `make scan-sim` | met |
 | Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
 | MBIST | all 14 macros | passes on the ECO's netlist, and fails on an injected stuck bit | run B08, `make mbist-sim` | met |
@@ -55,7 +56,7 @@ offset check on the north row.
 | SRAM clock lead over the registers | 0.5 to 0.9 ns (plan section 5) | 0.773 ns mean; lower spine inside, north row 0.910 to 0.982 ns | run B08, `make check-backend` | open |
 | Repair ECO on the routed database | last violations fixed | three scripted rounds; the two misses above remain | run B08 | open |
 | Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, no cell added, moved or resized (frozen 7 of 7), equivalence passes, base-layer XOR empty on 20 layers, bench run `lomf_sticky` passes; the ECO's whole sign-off has not finished | `make eco-lomf`, `signoff/mayfly_tsi_lomf.toml` | open |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | not written yet; run B08 writes it when it ends | run B08 | open |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by run B08 | run B08 | met |
 | Planned size | about 31,000 cells | 23,173 synthesized, 26,766 after the clock tree, repair and ECO, beside 1,312 spare and 1,260 antenna-diode cells | runs B07, B08 | below plan |
 
 ## RTL freeze
