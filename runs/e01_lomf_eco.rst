@@ -56,6 +56,13 @@ the read returned.
 
 A loss of multiframe that starts and ends between the capture of a read
 and its read-complete strobe, while the bit is already set, is cleared
-with the bit. Holding it would need a spare flop. The whole sign-off of
-the ECO (``signoff/mayfly_tsi_lomf.toml``) was started on this database
-and had not finished when this record was written.
+with the bit. Holding it would need a spare flop.
+
+The ECO's whole sign-off (``signoff run signoff/mayfly_tsi_lomf.toml -j 4``)
+passed lock, design, size, structure, frozen, equivalence, antenna,
+placement, crossings, grid, LVS, coverage, bench (13 of 13, with the run
+``lomf_sticky``), power, macros and corners. Slack, electrical and
+parasitics fail on the frozen layout's own misses, the same as in run
+B08, and routing on the bond-pad count. Those rows are in the pending
+list under the ECO's name. Its DRC, gate simulation, mutants and the
+rest of its timing checks had not reported when this record was written.
