@@ -59,10 +59,11 @@ and its read-complete strobe, while the bit is already set, is cleared
 with the bit. Holding it would need a spare flop.
 
 The ECO's whole sign-off (``signoff run signoff/mayfly_tsi_lomf.toml -j 4``)
-passed lock, design, size, structure, frozen, equivalence, antenna,
-placement, crossings, grid, LVS, coverage, bench (13 of 13, with the run
-``lomf_sticky``), power, macros and corners. Slack, electrical and
+passed lock, design, size, structure, frozen, equivalence, rtl, antenna,
+placement, crossings, grid, LVS, DRC, gate simulation, coverage, bench
+(13 of 13, with the run ``lomf_sticky``), power, IR drop, macros,
+corners, clocks, constrained, exceptions and sdc. Slack, electrical and
 parasitics fail on the frozen layout's own misses, the same as in run
 B08, and routing on the bond-pad count. Those rows are in the pending
-list under the ECO's name. Its DRC, gate simulation, mutants and the
-rest of its timing checks had not reported when this record was written.
+list under the ECO's name. Its mutants had not reported when this record
+was written.
