@@ -59,11 +59,21 @@ and its read-complete strobe, while the bit is already set, is cleared
 with the bit. Holding it would need a spare flop.
 
 The ECO's whole sign-off (``signoff run signoff/mayfly_tsi_lomf.toml -j 4``)
-passed lock, design, size, structure, frozen, equivalence, rtl, antenna,
-placement, crossings, grid, LVS, DRC, gate simulation, coverage, bench
-(13 of 13, with the run ``lomf_sticky``), power, IR drop, macros,
-corners, clocks, constrained, exceptions and sdc. Slack, electrical and
-parasitics fail on the frozen layout's own misses, the same as in run
-B08, and routing on the bond-pad count. Those rows are in the pending
-list under the ECO's name. Its mutants had not reported when this record
-was written.
+took 115 minutes and passed 26 checks: lock, design, size, structure,
+frozen, equivalence, rtl, antenna, placement, crossings, grid, LVS, DRC,
+gate simulation, coverage, bench (13 of 13, with the run
+``lomf_sticky``), mutants, power, IR drop, macros, corners, clocks,
+constrained, exceptions, sdc and its goals of zero cells added, removed,
+resized or moved. Slack, electrical and parasitics fail on the frozen
+layout's own misses, the same figures as in run B08, and routing on the
+bond-pad count. The run ended SIGNOFF FAIL because the pending rows for
+those misses under the ECO's name were written while it ran, and because
+``runs/signoff.csv`` holds no figures of the ECO. Both are now in the
+pending list.
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.042055 hold_slack_ns=-0.039746 power_mw=48.067
+            synth_cells=23347 wire_length_um=1.7514e+06
+   SIGNOFF FAIL mayfly_tsi_lomf (not signed off): 26 passed; failed: parasitics,
+            slack, electrical, record; open: routing

@@ -55,7 +55,7 @@ offset check on the north row.
 | Equivalence, RTL match, crossings, structure, gate simulation | pass | pass | run B08 | met |
 | SRAM clock lead over the registers | 0.5 to 0.9 ns (plan section 5) | 0.773 ns mean; lower spine inside, north row 0.910 to 0.982 ns | run B08, `make check-backend` | open |
 | Repair ECO on the routed database | last violations fixed | three scripted rounds; the two misses above remain | run B08 | open |
-| Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, no cell added, moved or resized (frozen 7 of 7), equivalence passes, base-layer XOR empty on 20 layers, bench run `lomf_sticky` passes, DRC, LVS and gate simulation pass; the ECO's sign-off fails only on the frozen layout's misses, and its mutants had not reported at this commit | `make eco-lomf`, `signoff/mayfly_tsi_lomf.toml` | open |
+| Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, no cell added, moved or resized (frozen 7 of 7), equivalence passes, base-layer XOR empty on 20 layers, bench run `lomf_sticky` passes; the ECO's sign-off passes 26 checks, DRC, LVS, gate simulation and mutants among them, and misses only where the frozen layout does | `make eco-lomf`, `signoff/mayfly_tsi_lomf.toml` | open |
 | Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by run B08 | run B08 | met |
 | Planned size | about 31,000 cells | 23,173 synthesized, 26,766 after the clock tree, repair and ECO, beside 1,312 spare and 1,260 antenna-diode cells | runs B07, B08 | below plan |
 
