@@ -54,7 +54,12 @@ $(STAMPS)/%.stamp: FORCE
 
 STAMP_EXTRA_floorplan = scripts/gen_pad_ring.py
 
+# ORFS judges its own results by date and does not see the canonicalize
+# hook, so a changed stamp clears them first
+ORFS_SYNTH_RESULTS = $(ORFS_WORK_DIR)/results/ihp-sg13g2/mayfly_tsi/base
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.stamp
+	rm -f $(ORFS_SYNTH_RESULTS)/1_*
 	$(ORFS) synth
 	mkdir -p $(FLOW_BUILD_DIR)
 	cp $(ORFS_NETLIST) $@
