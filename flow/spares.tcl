@@ -68,29 +68,28 @@ for {set row 0} {$row < $rows} {incr row} {
     lassign $point px py
     set prefix [format "spare_%02d_%02d" $column $row]
 
-    # Inputs tied low, at most eight loads on each tie cell
-    set loads {}
+    # Inputs tied low, each spare cell by a tie cell of its own, so that
+    # every tie net is a few micrometres long and joins one cell. A tie
+    # net shared by eight pins across the group was extracted in two
+    # parts in runs B04, B07 and B08.
     set members {}
+    set ties    0
     foreach {kind cell pins} $spare_cells {
       foreach index {0 1} {
         set inst [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_${kind}${index}]
         $inst setLocation $px $py
         $inst setPlacementStatus PLACED
         lappend members $inst
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$ties]
+        $tie setLocation $px $py
+        $tie setPlacementStatus PLACED
+        lappend members $tie
+        set net [odb::dbNet_create $block ${prefix}_tie${ties}_lo]
+        [$tie findITerm L_LO] connect $net
         foreach pin $pins {
-          lappend loads [$inst findITerm $pin]
+          [$inst findITerm $pin] connect $net
         }
-      }
-    }
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set tie [odb::dbInst_create $block $tie_master ${prefix}_tie[expr {$first / 8}]]
-      $tie setLocation $px $py
-      $tie setPlacementStatus PLACED
-      lappend members $tie
-      set net [odb::dbNet_create $block ${prefix}_tie[expr {$first / 8}]_lo]
-      [$tie findITerm L_LO] connect $net
-      foreach load [lrange $loads $first [expr {$first + 7}]] {
-        $load connect $net
+        incr ties
       }
     }
 
