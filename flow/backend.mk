@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
-STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_cts_shift    = flow/route_report.tcl flow/backend.mk flow/hold_cells.tcl
+STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk flow/eco_sizing.tcl
 STAMP_EXTRA_route_detail = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
 
@@ -18,9 +19,10 @@ GDS_SOURCE ?= eco
 # The clock tree starts from the stitched placement
 export CTS_INPUT ?= $(abspath $(FLOW_BUILD_DIR)/7b_stitch.odb)
 
-.PHONY: cts global_route detail_route finish gds eco backend layout-image
+.PHONY: cts cts_shift global_route detail_route finish gds eco backend layout-image
 
 cts: $(FLOW_BUILD_DIR)/8_cts.odb
+cts_shift: $(FLOW_BUILD_DIR)/8b_shift.odb
 global_route: $(FLOW_BUILD_DIR)/9_grt.odb
 detail_route: $(FLOW_BUILD_DIR)/10_route.odb
 finish: $(FLOW_BUILD_DIR)/final.odb
@@ -30,7 +32,11 @@ backend: gds
 $(FLOW_BUILD_DIR)/8_cts.odb: $(FLOW_BUILD_DIR)/7b_stitch.odb $(STAMPS)/cts.stamp
 	$(call RUN_STAGE,cts)
 
-$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8_cts.odb $(STAMPS)/route_global.stamp
+# Hold in scan shift is repaired on the tree before routing
+$(FLOW_BUILD_DIR)/8b_shift.odb: $(FLOW_BUILD_DIR)/8_cts.odb $(STAMPS)/cts_shift.stamp
+	$(call RUN_STAGE,cts_shift)
+
+$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8b_shift.odb $(STAMPS)/route_global.stamp
 	$(call RUN_STAGE,route_global)
 
 $(FLOW_BUILD_DIR)/10_route.odb: $(FLOW_BUILD_DIR)/9_grt.odb $(STAMPS)/route_detail.stamp

@@ -138,10 +138,13 @@ set register_mean [mean_arrival [core_register_pins]]
 # The macros hang from the pad's net by a tree of their own: a root
 # buffer under the pad, one buffer for each row of macros and one beside
 # each macro's clock pin, outside its halo, which keeps the pin's slew
-# sharp. Delay cells then bring each macro to the planned offset, aimed
-# at the top of the window of 0.5 to 0.9 ns, since the routed SRAM tree
-# arrived up to 0.25 ns later than its estimate in run B04.
-set target_offset 0.80
+# sharp. Delay cells then bring each macro to the planned offset. The aim
+# is the middle of the window of 0.5 to 0.9 ns: on the routed layout of
+# run B08 the register trees arrived 0.105 ns later than estimated here,
+# and the macros 0.01 to 0.15 ns later than the registers' shift (the
+# north row 0.08 to 0.11 ns earlier), so an aim of 0.80 put the north
+# row at 0.91 to 0.98 ns. The ECO trims what routing still moves.
+set target_offset 0.70
 set halo_clear    [expr {round(22.0 * $dbu)}]
 set leaf_master   [$db findMaster sg13g2_buf_4]
 

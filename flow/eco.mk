@@ -2,7 +2,7 @@
 # eco.mk  Repair ECO rounds on the routed database
 # ----------------------------------------------------------------------
 
-STAMP_EXTRA_eco     = flow/route_report.tcl flow/eco.mk flow/eco_sizing.tcl
+STAMP_EXTRA_eco     = flow/route_report.tcl flow/eco.mk flow/wire_order.py flow/eco_sizing.tcl flow/hold_cells.tcl flow/clock_trim.tcl
 STAMP_EXTRA_extract = flow/route_report.tcl flow/eco.mk flow/extract_corners.tcl
 
 export ECO_SETUP_MARGIN ?= 0.05
@@ -22,6 +22,15 @@ run_as = mkdir -p $(FLOW_BUILD_DIR)/logs && \
          $(OPENROAD) flow/$(1).tcl > $(FLOW_BUILD_DIR)/logs/$(2).log 2>&1 || \
          { tail -20 $(FLOW_BUILD_DIR)/logs/$(2).log; exit 1; }
 
+# OpenROAD's wire ordering, which extraction runs first, split one whole
+# eight-pin tie net into two trees in runs B04, B07 and B08 (run R01).
+# Each round's database is checked, and a split net is stored again with
+# its paths reversed, its shapes unchanged.
+wire_order = $(OPENROAD) -python flow/wire_order.py $(1) $(1).ordered \
+               > $(FLOW_BUILD_DIR)/logs/wire_order_$(notdir $(basename $(1))).log 2>&1 || \
+             { cat $(FLOW_BUILD_DIR)/logs/wire_order_$(notdir $(basename $(1))).log; rm -f $(1); exit 1; }; \
+             mv $(1).ordered $(1)
+
 $(FLOW_BUILD_DIR)/final_slow.spef $(FLOW_BUILD_DIR)/final_fast.spef $(FLOW_BUILD_DIR)/final_typ.spef: $(FLOW_BUILD_DIR)/final.odb
 	test -f $@
 
@@ -33,12 +42,15 @@ $(FLOW_BUILD_DIR)/%_fast.spef $(FLOW_BUILD_DIR)/%_typ.spef: $(FLOW_BUILD_DIR)/%_
 
 $(FLOW_BUILD_DIR)/eco1.odb: $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final_slow.spef $(STAMPS)/eco.stamp
 	$(call run_as,eco,eco1,ECO_MODE=func ECO_INPUT=final ECO_OUTPUT=eco1)
+	$(call wire_order,$@)
 
 $(FLOW_BUILD_DIR)/eco2.odb: $(FLOW_BUILD_DIR)/eco1.odb $(FLOW_BUILD_DIR)/eco1_slow.spef $(STAMPS)/eco.stamp
 	$(call run_as,eco,eco2,ECO_MODE=shift ECO_INPUT=eco1 ECO_OUTPUT=eco2)
+	$(call wire_order,$@)
 
 $(FLOW_BUILD_DIR)/eco.odb: $(FLOW_BUILD_DIR)/eco2.odb $(FLOW_BUILD_DIR)/eco2_slow.spef $(STAMPS)/eco.stamp
 	$(call run_as,eco,eco,ECO_MODE=func ECO_INPUT=eco2 ECO_OUTPUT=eco)
+	$(call wire_order,$@)
 
 $(FLOW_BUILD_DIR)/eco.def $(FLOW_BUILD_DIR)/eco.v $(FLOW_BUILD_DIR)/eco_pg.v: $(FLOW_BUILD_DIR)/eco.odb
 	test -f $@

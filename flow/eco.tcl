@@ -5,6 +5,8 @@
 source flow/setup.tcl
 source flow/route_report.tcl
 source flow/eco_sizing.tcl
+source flow/hold_cells.tcl
+source flow/clock_trim.tcl
 set ::clock_tree_built 1
 if { $::env(ECO_MODE) eq "shift" } {
   set ::env(FLOW_SDC) constraints/shift.sdc
@@ -89,17 +91,20 @@ if { $::env(ECO_MODE) eq "shift" } {
   # functional constraints never compare, so their crossings get hold
   # repair against the shift constraints alone
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  puts "Delay cells at remaining shift hold endpoints: [mend_hold_endpoints $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1]"
 } else {
   # Slew and capacitance are repaired by sizing, not by repair_design,
   # whose new nets carry no parasitics in this session. On the routed
   # layout of run B07 it buffered 420 um wires to the SRAM inputs with
   # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns. Setup is
   # repaired by sizing and pin swaps alone, for the same reason.
+  trim_sram_clocks
   repair_electrical_by_sizing 3
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   repair_electrical_by_sizing 3
+  sram_input_slew_margin 0.8 size
 }
 detailed_placement
 

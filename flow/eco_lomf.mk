@@ -57,12 +57,16 @@ eco-lomf-synth: $(LOMF_SRC)/.patched
 # Spare gates rewired on the frozen database
 # ======================================================================
 
-$(LOMF_DIR)/lomf.odb: $(LOMF_START) flow/eco_lomf.tcl flow/setup.tcl flow/route_report.tcl flow/extract_corners.tcl
+$(LOMF_DIR)/lomf.odb: $(LOMF_START) flow/eco_lomf.tcl flow/setup.tcl flow/route_report.tcl flow/extract_corners.tcl \
+                      flow/wire_order.py
 	mkdir -p $(LOMF_DIR)/logs
 	FLOW_BUILD_DIR=$(LOMF_DIR) ECO_LOMF_INPUT=$(LOMF_START) NUM_CORES=$(LOMF_THREADS) \
 	  ROUTE_THREADS=$(LOMF_THREADS) /usr/bin/time -f "%e s %M kB" -o $(LOMF_DIR)/logs/eco_lomf.time \
 	  openroad -no_init -exit -threads $(LOMF_THREADS) flow/eco_lomf.tcl > $(LOMF_DIR)/logs/eco_lomf.log 2>&1 || \
 	  { tail -20 $(LOMF_DIR)/logs/eco_lomf.log; exit 1; }
+	openroad -no_init -exit -threads $(LOMF_THREADS) -python flow/wire_order.py $@ $@.ordered \
+	  > $(LOMF_DIR)/logs/wire_order.log 2>&1 || { cat $(LOMF_DIR)/logs/wire_order.log; rm -f $@; exit 1; }
+	mv $@.ordered $@
 
 $(LOMF_DIR)/lomf.def $(LOMF_DIR)/lomf.v: $(LOMF_DIR)/lomf.odb
 	test -f $@

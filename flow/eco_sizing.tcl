@@ -102,3 +102,106 @@ proc repair_electrical_by_sizing {rounds} {
   }
   puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $::buffered_macro_pins] macro outputs buffered"
 }
+
+# SRAM input pins whose slew at the slow corner is above a share of the
+# macros' limit (0.5952 ns in their slow Liberty) get a larger driver, so
+# that routing leaves a margin at every SRAM input. Where the driver has no
+# larger size, such as a write-data register that synthesis shares between
+# memories, and the action allows buffers, the macro's pins on that net get
+# a buffer of their own beside the macro. Clock pins are the clock tree's.
+# Every pin is read before any cell changes, since a new net has no
+# parasitics until it is routed. Reports the worst SRAM input slew and
+# returns the number of cells changed; the action "report" changes none.
+set ::sram_input_slew_limit 0.5952
+
+proc sram_input_slew_margin {share action} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set target  [expr {$share * $::sram_input_slew_limit}]
+  set worst   0.0
+  set worst_pin ""
+  set over    {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if { $slew eq "" } {
+        continue
+      }
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if { $slew <= $target } {
+        continue
+      }
+      set sta_net [get_nets -of_objects $pin]
+      set driver  [get_pins -of_objects $sta_net -filter "direction == output"]
+      if { $driver ne "" } {
+        lappend over [list $inst $iterm $slew $sta_net [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  puts [format "Worst SRAM input slew %.3f ns at %s, limit %.4f ns, aim %.3f ns; %d pins above the aim" \
+    $worst $worst_pin $::sram_input_slew_limit $target [llength $over]]
+  if { $action eq "report" } {
+    return 0
+  }
+
+  # Buffers go in before any cell is resized, since insert_buffer stops
+  # on parasitics that a resized cell has left stale (EST-0104)
+  set done    {}
+  set changed 0
+  foreach pass {buffer size} {
+    foreach entry $over {
+      lassign $entry inst iterm slew sta_net cell
+      set cell_name [get_full_name $cell]
+      set pin_name  [$inst getName]/[[$iterm getMTerm] getName]
+      set key       $cell_name/[$inst getName]
+      if { [lsearch -exact $done $key] >= 0 || [lsearch -exact $done $cell_name] >= 0 } {
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set larger [larger_master $master]
+      if { $pass eq "size" && $larger ne "" } {
+        lappend done $cell_name
+        replace_cell $cell_name $larger
+        incr changed
+        puts [format "  %s %s -> %s for %s at %.3f ns" $cell_name $master $larger $pin_name $slew]
+      } elseif { $pass eq "buffer" && $larger eq "" && $action eq "buffer" } {
+        lappend done $key
+        set loads {}
+        foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+          if { [get_full_name [get_cells -of_objects $load]] eq [$inst getName] } {
+            lappend loads $load
+          }
+        }
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $sta_net] \
+          -load_pins $loads -buffer_name sram_in -net_name sram_in_net]]
+        set box     [$iterm getBBox]
+        set outline [$inst getBBox]
+        set clear   [expr {round(24.0 * $dbu)}]
+        if { [$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] } {
+          set y [expr {[$outline yMin] - $clear - [[$buffer getMaster] getHeight]}]
+        } else {
+          set y [expr {[$outline yMax] + $clear}]
+        }
+        $buffer setLocation [$box xMin] $y
+        $buffer setPlacementStatus PLACED
+        incr changed
+        puts [format "  %s before %d pins of %s at %.3f ns" [$buffer getName] [llength $loads] [$inst getName] $slew]
+      } elseif { $pass eq "size" && $larger eq "" && $action ne "buffer" } {
+        puts [format "  %s at %.3f ns: driver %s has no larger size" $pin_name $slew $cell_name]
+      }
+    }
+  }
+  puts "SRAM input drivers sized or buffered: $changed"
+  return $changed
+}

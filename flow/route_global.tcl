@@ -4,8 +4,9 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/eco_sizing.tcl
 set ::clock_tree_built 1
-load_stage 8_cts
+load_stage 8b_shift
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -159,6 +160,17 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_slew.rpt
+
+# Every SRAM input keeps a fifth of its slew limit in hand for routing
+# (run B08: A_ADDR[5] of u_dm_a1 rose to 0.625 ns against 0.595 ns once
+# routed)
+estimate_parasitics -global_routing
+global_route -start_incremental
+sram_input_slew_margin 0.8 buffer
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_sram.rpt
+estimate_parasitics -global_routing
+sram_input_slew_margin 0.8 report
 
 # ======================================================================
 # Antennas
