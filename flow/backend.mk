@@ -4,6 +4,7 @@
 
 STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_cts_shift    = flow/route_report.tcl flow/backend.mk flow/hold_cells.tcl
+STAMP_EXTRA_sram_slew    = flow/backend.mk flow/eco_sizing.tcl
 STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk flow/eco_sizing.tcl
 STAMP_EXTRA_route_detail = flow/route_report.tcl flow/backend.mk
 STAMP_EXTRA_finish       = flow/route_report.tcl flow/backend.mk flow/extract_corners.tcl
@@ -36,7 +37,11 @@ $(FLOW_BUILD_DIR)/8_cts.odb: $(FLOW_BUILD_DIR)/7b_stitch.odb $(STAMPS)/cts.stamp
 $(FLOW_BUILD_DIR)/8b_shift.odb: $(FLOW_BUILD_DIR)/8_cts.odb $(STAMPS)/cts_shift.stamp
 	$(call RUN_STAGE,cts_shift)
 
-$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8b_shift.odb $(STAMPS)/route_global.stamp
+# SRAM input slew is given its margin on the tree before routing
+$(FLOW_BUILD_DIR)/8c_sram_slew.odb: $(FLOW_BUILD_DIR)/8b_shift.odb $(STAMPS)/sram_slew.stamp
+	$(call RUN_STAGE,sram_slew)
+
+$(FLOW_BUILD_DIR)/9_grt.odb: $(FLOW_BUILD_DIR)/8c_sram_slew.odb $(STAMPS)/route_global.stamp
 	$(call RUN_STAGE,route_global)
 
 $(FLOW_BUILD_DIR)/10_route.odb: $(FLOW_BUILD_DIR)/9_grt.odb $(STAMPS)/route_detail.stamp

@@ -107,11 +107,14 @@ proc repair_electrical_by_sizing {rounds} {
 # macros' limit (0.5952 ns in their slow Liberty) get a larger driver, so
 # that routing leaves a margin at every SRAM input. Where the driver has no
 # larger size, such as a write-data register that synthesis shares between
-# memories, and the action allows buffers, the macro's pins on that net get
-# a buffer of their own beside the macro. Clock pins are the clock tree's.
-# Every pin is read before any cell changes, since a new net has no
-# parasitics until it is routed. Reports the worst SRAM input slew and
-# returns the number of cells changed; the action "report" changes none.
+# memories, and the action is "buffer", the macro's pins on that net get a
+# buffer of their own beside the macro, sized to their number; the action
+# "insert" buffers every such pin whose driver also drives other cells,
+# for a slew that a long wire sets whatever its driver. Clock
+# pins are the clock tree's. Every pin is read before any cell changes,
+# since a new net has no parasitics until it is routed. Reports the worst
+# SRAM input slew and returns the number of cells changed; the action
+# "report" changes none.
 set ::sram_input_slew_limit 0.5952
 
 proc sram_input_slew_margin {share action} {
@@ -168,22 +171,27 @@ proc sram_input_slew_margin {share action} {
       if { [lsearch -exact $done $key] >= 0 || [lsearch -exact $done $cell_name] >= 0 } {
         continue
       }
+      set loads {}
+      foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+        if { [get_full_name [get_cells -of_objects $load]] eq [$inst getName] } {
+          lappend loads $load
+        }
+      }
+      set local  [expr {[llength $loads] == [llength [get_pins -of_objects $sta_net -filter "direction == input"]]}]
       set master [get_property $cell ref_name]
       set larger [larger_master $master]
+      if { $action eq "insert" && !$local } {
+        set larger ""
+      }
       if { $pass eq "size" && $larger ne "" } {
         lappend done $cell_name
         replace_cell $cell_name $larger
         incr changed
         puts [format "  %s %s -> %s for %s at %.3f ns" $cell_name $master $larger $pin_name $slew]
-      } elseif { $pass eq "buffer" && $larger eq "" && $action eq "buffer" } {
+      } elseif { $pass eq "buffer" && $larger eq "" && $action in {buffer insert} } {
         lappend done $key
-        set loads {}
-        foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
-          if { [get_full_name [get_cells -of_objects $load]] eq [$inst getName] } {
-            lappend loads $load
-          }
-        }
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $sta_net] \
+        set size   [expr {[llength $loads] <= 2 ? 4 : ([llength $loads] <= 6 ? 8 : 16)}]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_$size -net [get_full_name $sta_net] \
           -load_pins $loads -buffer_name sram_in -net_name sram_in_net]]
         set box     [$iterm getBBox]
         set outline [$inst getBBox]
@@ -197,7 +205,7 @@ proc sram_input_slew_margin {share action} {
         $buffer setPlacementStatus PLACED
         incr changed
         puts [format "  %s before %d pins of %s at %.3f ns" [$buffer getName] [llength $loads] [$inst getName] $slew]
-      } elseif { $pass eq "size" && $larger eq "" && $action ne "buffer" } {
+      } elseif { $pass eq "size" && $larger eq "" && $action eq "size" } {
         puts [format "  %s at %.3f ns: driver %s has no larger size" $pin_name $slew $cell_name]
       }
     }

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/route_report.tcl
 source flow/eco_sizing.tcl
 set ::clock_tree_built 1
-load_stage 8b_shift
+load_stage 8c_sram_slew
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -161,12 +161,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_slew.rpt
 
-# Every SRAM input keeps a fifth of its slew limit in hand for routing
-# (run B08: A_ADDR[5] of u_dm_a1 rose to 0.625 ns against 0.595 ns once
-# routed)
+# SRAM input drivers are sized again on the routed estimate
 estimate_parasitics -global_routing
 global_route -start_incremental
-sram_input_slew_margin 0.8 buffer
+sram_input_slew_margin 0.8 size
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_congestion_sram.rpt
 estimate_parasitics -global_routing
