@@ -45,14 +45,42 @@ include flow/eco.mk
 # Continuous integration and sign-off
 # ======================================================================
 
-# Function, then the flow through placement with its floorplan and
-# constraint checks
+# Cores of the 15-core CI machine for each part of ci-checks
+CI_FLOW_CORES    ?= 2
+CI_FUNCTION_JOBS ?= 2
+CI_MUTANT_JOBS   ?= 11
+CI_OUT           ?= build/signoff
+
+# Function checks beside the flow through placement with its floorplan and
+# constraint checks. The mutants run in a sign-off run of their own, since
+# one run builds its benches one after another. Every part runs to its end,
+# and any failure fails the target.
 ci-checks:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) check-strobe
-	$(SIGNOFF) --early build/mayfly_tsi/7_place.odb -j 4 --out build/signoff/ci-early
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF) --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/ci-function \
+	  > $(CI_OUT)/ci-function.log 2>&1 & function_job=$$!; \
+	$(SIGNOFF) --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_OUT)/ci-mutants \
+	  > $(CI_OUT)/ci-mutants.log 2>&1 & mutant_job=$$!; \
+	trap 'kill $$function_job $$mutant_job 2>/dev/null' INT TERM; \
+	failed=; \
+	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
+	  $(MAKE) check-strobe || failed="$$failed check-strobe"; \
+	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
+	    $(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed check-floorplan"; \
+	    $(SIGNOFF) --early $(FLOW_BUILD_DIR)/7_place.odb -j $(CI_FLOW_CORES) --out $(CI_OUT)/ci-early \
+	      || failed="$$failed early"; \
+	  else \
+	    failed="$$failed place"; \
+	  fi; \
+	else \
+	  failed="$$failed synth"; \
+	fi; \
+	wait $$function_job || failed="$$failed function"; \
+	cat $(CI_OUT)/ci-function.log; \
+	wait $$mutant_job || failed="$$failed mutants"; \
+	cat $(CI_OUT)/ci-mutants.log; \
+	if [ -n "$$failed" ]; then echo "ci-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "ci-checks: PASS"
 
 # The read-complete strobe that the alarm change after freeze needs
 check-strobe: build/mayfly_tsi/synth.v
@@ -63,32 +91,32 @@ check-strobe: build/mayfly_tsi/synth.v
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
-# Hand-off views beside the GDS: LEF, Liberty for each corner, netlist,
-# SPEF and SDC, each corner in a session of its own
-VIEW_DIR = build/mayfly_tsi/views
-VIEW_SRC = build/mayfly_tsi/$(GDS_SOURCE)
-
-views: $(VIEW_SRC).odb $(VIEW_SRC)_slow.spef $(VIEW_SRC).gds
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_SRC).odb \
-	  VIEW_SPEF=$(VIEW_SRC)_$$corner.spef openroad -no_init -exit flow/views.tcl \
-	  > build/mayfly_tsi/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(VIEW_SRC).gds $(VIEW_DIR)/mayfly_tsi.gds
+# Hand-off views come from the post-ECO layout (flow/handoff.mk)
+views: handoff
 
 # Every level from a clean checkout to GDS, the project's own checks, then
-# the whole sign-off of the frozen layout and of the ECO after freeze. A
-# failing check does not stop the ones after it, and fails the target.
+# the whole sign-off of the frozen layout beside the ECO after freeze and
+# its own sign-off, then the hand-off views. With nothing pending, both
+# sign-offs apply the release bars. A failing check does not stop the ones
+# after it, and fails the target.
+SIGNOFF_JOBS      ?= 8
+SIGNOFF_LOMF_JOBS ?= 6
+
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) -k check-floorplan check-strobe check-backend check-route-layers || status=1; \
-	$(MAKE) -k scan-sim reset-sim || status=1; \
+	$(MAKE) -k scan-sim reset-sim SCAN_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
-	$(MAKE) views || status=1; \
-	signoff run $(CONFIG) -j 8 || status=1; \
-	$(MAKE) eco-lomf eco-lomf-bench || status=1; \
-	signoff run signoff/mayfly_tsi_lomf.toml -j 8 || status=1; \
+	mkdir -p build/signoff; \
+	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo --release); \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $$release > build/signoff/mayfly_tsi.log 2>&1 & frozen=$$!; \
+	{ $(MAKE) eco-lomf eco-lomf-bench && \
+	  signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --record $$release \
+	    > build/signoff/mayfly_tsi_lomf.log 2>&1; } || status=1; \
+	wait $$frozen || status=1; \
+	tail -30 build/signoff/mayfly_tsi.log build/signoff/mayfly_tsi_lomf.log; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 ci:
@@ -102,3 +130,6 @@ clean:
 # ======================================================================
 
 include flow/eco_lomf.mk
+
+# Hand-off views of the post-ECO layout
+include flow/handoff.mk

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 set database     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/mayfly_tsi/7_place.odb"}]
-set pinout       doc/pinout.rst
+set pinout       [expr {[info exists ::env(CHECK_PINOUT)] ? $::env(CHECK_PINOUT) : "doc/pinout.rst"}]
 set util_target  [expr {[info exists ::env(UTIL_TARGET)] ? $::env(UTIL_TARGET) : 53.0}]
 set util_window  [expr {[info exists ::env(UTIL_WINDOW)] ? $::env(UTIL_WINDOW) : 2.0}]
 set halo_min     20.0
@@ -74,24 +74,43 @@ if { abs($utilization - $util_target) > $util_window } {
 # Pad order and sides
 # ======================================================================
 
-# Pinout table: the row of each position, one column per side
-set sides {}
+# Pad table of the pinout, a simple table whose header starts with Side
+# and Pos. Its columns are cut at the rule above the header.
 set reader [open $pinout]
-foreach line [split [read $reader] "\n"] {
-  if { [regexp {^Pos\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> a b c d] } {
-    set sides [string tolower [list $a $b $c $d]]
-    foreach side $sides {
+set lines [split [read $reader] "\n"]
+close $reader
+set sides {}
+for {set index 0} {$index + 2 < [llength $lines]} {incr index} {
+  set rule [lindex $lines $index]
+  if { ![regexp {^=+( +=+)*$} $rule] || ![regexp {^Side\s+Pos\s} [lindex $lines $index+1]] ||
+       [lindex $lines $index+2] ne $rule } {
+    continue
+  }
+  set spans [regexp -all -inline -indices {=+} $rule]
+  lset spans end 1 end
+  set headers {}
+  foreach span $spans {
+    lappend headers [string trim [string range [lindex $lines $index+1] {*}$span]]
+  }
+  for {set row [expr {$index + 3}]} {$row < [llength $lines] && [lindex $lines $row] ne $rule} {incr row} {
+    set entry {}
+    foreach span $spans header $headers {
+      dict set entry $header [string trim [string range [lindex $lines $row] {*}$span] " `"]
+    }
+    set side [string tolower [dict get $entry Side]]
+    if { $side ni $sides } {
+      lappend sides $side
       set expected($side) {}
     }
-  } elseif { [llength $sides] && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> position a b c d] } {
-    foreach side $sides name [list $a $b $c $d] {
-      lappend expected($side) $name
+    if { [dict get $entry Pos] != [llength $expected($side)] + 1 } {
+      fail "pinout row [expr {$row + 1}]: $side position [dict get $entry Pos] out of sequence"
     }
+    lappend expected($side) $entry
   }
+  break
 }
-close $reader
-if { [llength $sides] != 4 } {
-  fail "no pad table found in $pinout"
+if { [lsort $sides] ne {east north south west} } {
+  fail "no pad table with the four sides found in $pinout"
   set sides {}
 }
 
@@ -122,16 +141,46 @@ foreach inst [$block getInsts] {
     north [expr {[$die yMax] - $center_y}]]
   set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
   set along [expr {$side in {west east} ? $center_y : $center_x}]
-  lappend placed($side) [list $along $name $box]
+
+  # Bond pad that place_bondpad put in front of the pad
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if { $bond eq "NULL" } {
+    set bond_centre {none none}
+  } else {
+    set bond_box [$bond getBBox]
+    set bond_centre [list [format %.3f [expr {([$bond_box xMin] + [$bond_box xMax]) / 2.0 / $dbu}]] \
+                          [format %.3f [expr {([$bond_box yMin] + [$bond_box yMax]) / 2.0 / $dbu}]]]
+  }
+  lappend placed($side) [list $along $name $box [$master getName] $bond_centre]
 }
 
 foreach side $sides {
   set order {}
   set previous {}
   set gaps_open 0
+  set differences {}
+  set position 0
   foreach pad [lsort -index 0 -integer $placed($side)] {
-    lassign $pad along name box
+    lassign $pad along name box cell bond_centre
     lappend order $name
+    set row [lindex $expected($side) $position]
+    incr position
+    if { $row ne {} } {
+      if { $cell ne [dict get $row Cell] } {
+        lappend differences "position $position $name is $cell, pinout [dict get $row Cell]"
+      }
+      set table_centre {}
+      foreach column {{Bond X (um)} {Bond Y (um)}} {
+        set value [dict get $row $column]
+        if { [string is double -strict $value] } {
+          set value [format %.3f $value]
+        }
+        lappend table_centre $value
+      }
+      if { $bond_centre ne $table_centre } {
+        lappend differences "position $position $name has its bond pad at {$bond_centre}, pinout {$table_centre}"
+      }
+    }
     if { $previous ne {} } {
       set low  [expr {$side in {west east} ? [$previous yMax] : [$previous xMax]}]
       set high [expr {$side in {west east} ? [$box yMin] : [$box xMin]}]
@@ -155,10 +204,19 @@ foreach side $sides {
     }
     set previous $box
   }
-  if { $order ne $expected($side) } {
-    fail "$side pads placed as {$order}, pinout has {$expected($side)}"
+  set table_order {}
+  foreach row $expected($side) {
+    lappend table_order [dict get $row Pad]
+  }
+  if { $order ne $table_order } {
+    fail "$side pads placed as {$order}, pinout has {$table_order}"
   } else {
     pass "$side pads in pinout order ([llength $order])"
+  }
+  if { [llength $differences] } {
+    fail "$side pads unlike the pinout: [join $differences {; }]"
+  } else {
+    pass "$side pads: cells and bond pad centres as in the pinout"
   }
   if { $gaps_open } {
     fail "$side side: $gaps_open pad pairs without a closed run of I/O fillers between them"
