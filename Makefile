@@ -83,7 +83,7 @@ ci-checks:
 	echo "ci-checks: PASS"
 
 # The read-complete strobe that the alarm change after freeze needs
-check-strobe: build/mayfly_tsi/synth.v
+check-strobe: $(SYNTH_NETLIST)
 	python3 scripts/check_strobe_net.py $<
 
 # Signal wiring on Metal1 to Metal5, in place of the routing check's
