@@ -36,8 +36,10 @@ proc electrical_violators {} {
   return [lsort -unique $pins]
 }
 
-# Each miss gets a larger driver, or, behind a macro output, a buffer at
-# the pin. Sizing adds no net, so the extracted parasitics stay valid.
+# Each miss gets a larger driver, or, behind a macro output or a gate at
+# its largest size, a buffer at the pin. Sizing adds no net, so the
+# extracted parasitics stay valid; a buffer's nets are seen by the next
+# round.
 set ::buffered_macro_pins {}
 
 proc repair_electrical_by_sizing {rounds} {
@@ -93,14 +95,30 @@ proc repair_electrical_by_sizing {rounds} {
         replace_cell [get_full_name $inst] $larger
         puts "  [get_full_name $inst] $master -> $larger for $name"
         incr changed
+        continue
       }
+
+      # A gate with no larger size that drives a long route gets a strong
+      # buffer beside it, once (run B09: an o21ai_1 reached 2.90 ns of slew
+      # on a net that detailed routing made longer than its estimate). The
+      # next round's extraction sees the new net as routed.
+      if { [lsearch -exact $::buffered_macro_pins [get_full_name $driver]] >= 0 } {
+        continue
+      }
+      lappend ::buffered_macro_pins [get_full_name $driver]
+      set loads  [get_pins -of_objects $net -filter "direction == input"]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+        -net [get_full_name $net] -load_pins $loads -buffer_name gate_out -net_name gate_out_net]]
+      $buffer setLocation {*}[$db_inst getLocation]
+      puts "  buffer [$buffer getName] beside $master [get_full_name $inst] for $name"
+      incr changed
     }
     if { $changed == 0 } {
       break
     }
     detailed_placement
   }
-  puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $::buffered_macro_pins] macro outputs buffered"
+  puts "Sizing left [llength [electrical_violators]] pins over their limits, [llength $::buffered_macro_pins] outputs buffered"
 }
 
 # SRAM input pins whose slew at the slow corner is above a share of the
