@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers views signoff clean
+.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers report-endpoints views signoff clean
 
 all: bench
 
@@ -91,6 +91,19 @@ check-strobe: $(SYNTH_NETLIST)
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
+# Ten worst setup and hold endpoints by class, and the port slacks, for
+# each mode and corner of the repaired layout, each in a session of its own
+ENDPOINT_REPORTS = $(foreach m,func shift mbist,$(foreach c,slow fast,build/mayfly_tsi/reports/endpoints_$(m)_$(c).rpt))
+
+report-endpoints: $(ENDPOINT_REPORTS)
+
+build/mayfly_tsi/reports/endpoints_%.rpt: build/mayfly_tsi/$(GDS_SOURCE).odb build/mayfly_tsi/$(GDS_SOURCE)_slow.spef scripts/report_endpoints.tcl
+	mkdir -p $(@D)
+	mode_corner=$*; CHECK_DB=build/mayfly_tsi/$(GDS_SOURCE).odb CHECK_SPEF=build/mayfly_tsi/$(GDS_SOURCE) \
+	  REPORT_MODE=$${mode_corner%_*} REPORT_CORNER=$${mode_corner##*_} \
+	  openroad -no_init -exit -threads 2 scripts/report_endpoints.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E '^(setup|hold|ports|  )' $@.log > $@
+
 # Hand-off views come from the post-ECO layout (flow/handoff.mk)
 views: handoff
 
@@ -108,6 +121,7 @@ signoff:
 	$(MAKE) -k check-floorplan check-strobe check-backend check-route-layers || status=1; \
 	$(MAKE) -k scan-sim reset-sim SCAN_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
+	$(MAKE) -j 3 report-endpoints || status=1; \
 	mkdir -p build/signoff; \
 	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo --release); \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $$release > build/signoff/mayfly_tsi.log 2>&1 & frozen=$$!; \

@@ -89,7 +89,12 @@ global_route -start_incremental
 if { $::env(ECO_MODE) eq "shift" } {
   # Scan shift clocks every domain from one pin, through trees that the
   # functional constraints never compare, so their crossings get hold
-  # repair against the shift constraints alone
+  # repair against the shift constraints alone.
+  # Setup in shift is mended by sizing alone: the scan-out flop of
+  # spi_miso drives its pad through 0.17 pF, and the pad's delay grows
+  # with that slew (run B09: -0.352 ns at slow before this round)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   puts "Delay cells at remaining shift hold endpoints: [mend_hold_endpoints $::env(HOLD_SLACK_MARGIN) sg13g2_dlygate4sd1_1]"
 } else {

@@ -82,3 +82,30 @@ foreach {kind delay} {setup max hold min} {
     puts [format "  %8.3f  %-12s %-8s %s -> %s" $slack $class $group $start $end]
   }
 }
+
+# Ports of the telecom bus and SPI, worst slack against their budgets
+array set port_groups {
+  rx      {rx_data[*] rx_parity rx_spe rx_c1j1v1}
+  tx      {tx_data[*] tx_parity tx_spe tx_c1j1v1}
+  spi_in  {spi_mosi spi_cs_n}
+  spi_out {spi_miso}
+}
+foreach group {rx tx spi_in spi_out} {
+  set ports [get_ports $port_groups($group)]
+  set side  [expr {$group in {rx spi_in} ? "-from" : "-to"}]
+  set line  [format "ports %-7s %s %s:" $group $mode $corner]
+  foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if { [llength $paths] == 0 } {
+      append line " $kind none"
+      continue
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    append line [format " %s %.3f ns" $kind $worst]
+  }
+  puts $line
+}
+
