@@ -109,9 +109,11 @@ views: handoff
 
 # Every level from a clean checkout to GDS, the project's own checks, then
 # the whole sign-off of the frozen layout beside the ECO after freeze and
-# its own sign-off, then the hand-off views. With nothing pending, both
-# sign-offs apply the release bars. A failing check does not stop the ones
-# after it, and fails the target.
+# its own sign-off, each writing its figures to the record, then the
+# hand-off views. With nothing pending, each level then runs once more
+# with the release bars, which compare the figures with the record and
+# cannot write it. A failing check does not stop the ones after it, and
+# fails the target.
 SIGNOFF_JOBS      ?= 8
 SIGNOFF_LOMF_JOBS ?= 6
 
@@ -123,13 +125,17 @@ signoff:
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) -j 3 report-endpoints || status=1; \
 	mkdir -p build/signoff; \
-	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo --release); \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record $$release > build/signoff/mayfly_tsi.log 2>&1 & frozen=$$!; \
+	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo yes); \
+	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/mayfly_tsi.log 2>&1 && \
+	  { [ -z "$$release" ] || signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release \
+	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } & frozen=$$!; \
 	{ $(MAKE) eco-lomf eco-lomf-bench && \
-	  signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --record $$release \
-	    > build/signoff/mayfly_tsi_lomf.log 2>&1; } || status=1; \
+	  signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --record \
+	    > build/signoff/mayfly_tsi_lomf.log 2>&1 && \
+	  { [ -z "$$release" ] || signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --release \
+	      --out build/signoff/mayfly_tsi_lomf_release > build/signoff/mayfly_tsi_lomf_release.log 2>&1; }; } || status=1; \
 	wait $$frozen || status=1; \
-	tail -30 build/signoff/mayfly_tsi.log build/signoff/mayfly_tsi_lomf.log; \
+	tail -n 30 build/signoff/mayfly_tsi*.log; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
