@@ -6,7 +6,7 @@ LOMF_DIR     = build/eco_lomf
 LOMF_SRC     = $(LOMF_DIR)/src
 LOMF_PATCH   = eco/lomf_sticky.patch
 LOMF_CONFIG  = signoff/mayfly_tsi_lomf.toml
-LOMF_THREADS = 4
+LOMF_THREADS = 6
 
 # The synthesis and GDS stages run again in this folder, where only the
 # frozen flow's rules apply

@@ -220,6 +220,11 @@ foreach net [dict values $touched] {
 puts "Nets routed again: [join [lsort [dict keys $touched]] {, }]"
 global_route -end_incremental
 
+# A diode would be a new cell, so the new nets' antennas are mended by
+# jumpers to a higher layer alone (run E02: eco_lomf_keep, 750 um from the
+# multiplexer to the AOI, reached a Metal4 ratio of 481 against 200)
+repair_antennas sg13g2_antennanp -jumper_only -iterations 3
+
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/reports/lomf_route_drc.rpt -or_seed 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
