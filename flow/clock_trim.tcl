@@ -111,3 +111,32 @@ proc trim_sram_clocks {} {
   puts "SRAM clock path cells resized: $resized"
   return $resized
 }
+
+# A register hung on a branch net of the tree, beside the buffers of the
+# next level, sees that net's far-end slew (run B09: u_tsi_ctl.flip_unit[255]
+# at 0.204 ns at slow, 0.170 ns at typical against sign-off's 0.150 ns).
+# Each register clock pin over the threshold at slow gets a buffer of its
+# own beside it, which stands in for the leaf buffer that it lacks.
+proc buffer_slow_clock_pins {threshold} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { [get_property $pin lib_pin_name] ne "A_CLK" && $slew ne "" && $slew > $threshold } {
+      lappend pins [list $pin $slew]
+    }
+  }
+  set added 0
+  foreach entry $pins {
+    lassign $entry pin slew
+    set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net    [get_nets -of_objects $pin]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] \
+      -load_pins $pin -buffer_name clkbuf_pin -net_name clkbuf_pin_net]]
+    $buffer setLocation {*}[$inst getLocation]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    puts [format "Clock pin %s at %.3f ns: %s beside it" [get_full_name $pin] $slew [$buffer getName]]
+    incr added
+  }
+  puts "Register clock pins buffered: $added"
+  return $added
+}

@@ -104,6 +104,7 @@ if { $::env(ECO_MODE) eq "shift" } {
   # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns. Setup is
   # repaired by sizing and pin swaps alone, for the same reason.
   trim_sram_clocks
+  buffer_slow_clock_pins 0.17
   repair_electrical_by_sizing 3
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
