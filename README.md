@@ -13,61 +13,76 @@ core clock and 14 SRAM macros.
 ![Routed layout](doc/layout_routed.png)
 
 The picture is the routed and merged layout of run B08 in `runs/`, after
-the repair ECO, without fill. Run B08 was built from the frozen RTL with
-the flow of commit 26ca0cd. Later commits changed a comment of the ECO
-script, the sign-off target of the Makefile, the ECO after freeze and
-the documents.
+its repair ECO, without fill. The layout of run B09 differs in its repair
+and spare cells, not in its floorplan.
 
 ## Status
 
-The design is not signed off. The last whole sign-off (run B08 in
-`runs/`) ran every check on the GDS streamed from the repair ECO's
-database of the frozen RTL and ended SIGNOFF FAIL, its record check
-failing only on a pending row that the run made stale (removed since).
-Function, coverage, mutants, equivalence, gate simulation, crossings,
-DRC, LVS, antenna, the power grid, power and IR drop pass, and setup is
-met in every mode and corner. The misses stand in
-`signoff/pending` with their figures: shift-mode hold on two scan-in
-paths, one SRAM address slew, one partly extracted spare tie net, the
-routing check's count of the bond pads, and the project's SRAM clock
-offset check on the north row.
+The design is not signed off. Every closure item of the frozen layout is
+fixed at its cause in the committed flow (run B09 in `runs/`): scan-shift
+hold is repaired after the clock tree, each SRAM has its own address
+registers and every SRAM input keeps a margin to its slew limit, the spare
+tie nets split by OpenROAD's wire ordering are mended (run R01), and the
+SRAM clocks lead the registers inside the plan's window. The first whole
+sign-off of the rebuilt layout (`--record`) passed 28 checks and failed
+`clocks` on two register clock pins, 170 ps of slew against 150 ps at the
+typical corner; the last ECO round now buffers them, and the sign-off of
+the repaired layout and of the alarm ECO on it (run E02) had not ended
+when this was written. `signoff/pending` is empty, since every miss that
+it listed after run B08 passes in run B09. The figures below are from the
+first sign-off of run B09, at commit 7c673d9's flow plus the last ECO
+round, unless noted.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.042 ns of setup slack, every mode and corner | run B08 | met |
-| Hold at slow and fast | met | functional and MBIST met; scan shift at slow -0.040 ns on 2 scan-in endpoints from `rx_data[0]` | run B08 | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | one SRAM address pin at 0.625 ns against 0.595 ns at slow; capacitance and fanout met | run B08 | open |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.109 ns of setup slack, worst in func and mbist; +0.329 ns in shift | run B09 | met |
+| Hold at slow and fast | met in every mode | +0.063 ns worst, at fast (SRAM input in func and shift); scan-in ports +0.342 ns at slow in shift | run B09 | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit; worst SRAM input 0.499 ns against 0.5952 ns | run B09 | met |
 | Throughput | 2016 DS0 per frame | 2016 (`FIGURE ds0_per_frame`) | bench, workload run | met |
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
 | Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
-| Static IR drop at the workload | 1.6% per rail | 0.56% on VDD, 0.54% on VSS, fed from the pads only | run B08 | met |
-| Decap | 60% of empty row sites | 70.6% | run B08 | met |
-| Spare cells | 2% of cell area, every cell within 150 um | 4.34%, 147.1 um | run B07, placed design | met |
-| Utilization at freeze | 53% | 53.2% after global placement on the 1,472 um core | run B07 | met |
-| Antenna, LVS | clean | clean | run B08 | met |
-| DRC with seal ring and fill | clean | clean, apart from the 845 bond-pad markers that sign-off does not count | run B08 | met |
-| Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5 (`make check-route-layers`); the check counts the 40 bond pads' TopMetal2 pins, again in run B08 | run B08 | open (fault of the check) |
-| Scan | 8 chains within 10 flops | 465 to 466 flops, 2 lockup latches, shift simulation passes on the ECO's netlist | run B08, `make scan-sim` | met |
+| Static IR drop at the workload | 1.6% per rail | 0.57% on VDD, 0.56% on VSS, fed from the pads only | run B09 | met |
+| Power at the workload, typical corner | (figure) | 48.58 mW | run B09 | - |
+| Decap | 60% of empty row sites | 70.5% | run B09, `make check-backend` | met |
+| Spare cells | 2% of cell area, every cell within 150 um | 5.40%, 145.5 um | run B09, `make check-floorplan` | met |
+| Utilization | 53% at freeze; at most 70% routed | 53.5% after global placement, 57.1% routed | run B09 | met |
+| Die area | 4,804,000 to 4,804,864 um2 | 4,804,864 um2 (2,192 um square) | run B09 | met |
+| Antenna, LVS, parasitics | clean | clean | run B09 | met |
+| DRC with seal ring and fill | clean | clean, apart from the 845 bond-pad markers that sign-off does not count | run B09 | met |
+| Signal routing on Metal1 to Metal5 | no signal above Metal5 | every wire on Metal1 to Metal5, 28,095 nets (`make check-route-layers`, seen to fail on a wire moved to TopMetal1) | run B09 | met |
+| SRAM clock lead over the registers | 0.5 to 0.9 ns (plan section 5) | 0.622 to 0.815 ns, 0.677 ns on average; clk_core insertion 2.241 ns at slow, spread 0.244 ns | run B09, `make check-backend` | met |
+| Scan | 8 chains within 10 flops | 477 to 478 flops, 2 lockup latches; shift simulation passes on the ECO's netlist | run B09, `make scan-sim` | met |
 | Reset | no control output unknown | none unknown (four-state, synthesized netlist) | `make reset-sim` | met |
-| MBIST | all 14 macros | passes on the ECO's netlist, and fails on an injected stuck bit | run B08, `make mbist-sim` | met |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | run B08, CI | met |
-| Coverage | 90% of lines and branches | 99.7% and 99.7% | run B08, CI | met |
-| Equivalence, RTL match, crossings, structure, gate simulation | pass | pass | run B08 | met |
-| SRAM clock lead over the registers | 0.5 to 0.9 ns (plan section 5) | 0.773 ns mean; lower spine inside, north row 0.910 to 0.982 ns | run B08, `make check-backend` | open |
-| Repair ECO on the routed database | last violations fixed | three scripted rounds; the two misses above remain | run B08 | open |
-| Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, no cell added, moved or resized (frozen 7 of 7), equivalence passes, base-layer XOR empty on 20 layers, bench run `lomf_sticky` passes; the ECO's sign-off passes 26 checks, DRC, LVS, gate simulation and mutants among them, and misses only where the frozen layout does | `make eco-lomf`, `signoff/mayfly_tsi_lomf.toml` | open |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by run B08 | run B08 | met |
-| Planned size | about 31,000 cells | 23,173 synthesized, 26,766 after the clock tree, repair and ECO, beside 1,312 spare and 1,260 antenna-diode cells | runs B07, B08 | below plan |
+| MBIST | all 14 macros | passes on the ECO's netlist, and fails on an injected stuck bit | run B09, `make mbist-sim` | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | run B09, CI | met |
+| Coverage | 90% of lines and branches | 99.7% and 99.7% | run B09, CI | met |
+| Equivalence, RTL match, crossings, structure, gate simulation | pass | pass | run B09 | met |
+| Clock slew at the register pins | 150 ps at typical | 170 ps on 2 of 3,820 pins in the first sign-off; the last ECO round buffers both | run B09 | open |
+| Metal-only alarm ECO after freeze | base layers unchanged | rebuilt on the layout of run B09; its sign-off had not ended | run E02 | open |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by the first sign-off of run B09 | runs B09, E02 | open |
+| Release bars | nothing open | not run | release record V10 | open |
+| CI time | about 20 minutes on `chip` | estimated at 11 minutes at the full sizing; 29.7 minutes measured at 4 cores beside an 8-thread layout | CI section | open |
+| Planned size | about 31,000 cells | 21,265 synthesized cells as sign-off counts them; 27,077 after the clock tree, repair and ECO, beside 1,968 spare and 1,289 antenna-diode cells | run B09 | below plan |
+
+## Release 1.0
+
+Release 1.0 is not marked. Its bars (`signoff run --release` on both
+configurations, after each has written its record) have not been run, the
+whole sign-off of the alarm ECO has not ended, and the last repaired
+layout's sign-off is running.
 
 ## RTL freeze
 
 The RTL is frozen at commit 6d2c111. The core is sized from that RTL for
 53% utilization after global placement, 1,472 um square, and the die is
 2,192 um square, 4,804,864 um2 (specification section 11; core sizing in
-commit 2c5cf62). A later RTL change needs a reason from a report, a review
-row or a failing test. The sticky loss-of-multiframe alarm that follows
-freeze is a metal-only ECO, with its RTL and bench change kept as a patch
-in `eco/`.
+commit 2c5cf62). A later RTL or synthesis change needs a reason from a
+report, a review row or a failing test. One was made: synthesis keeps each
+SRAM's address and control registers its own, since the merged address
+register of the data memories broke an SRAM pin's slew limit in run B08.
+It adds 90 flops and keeps the outline (specification section 11). The
+sticky loss-of-multiframe alarm that follows freeze is a metal-only ECO,
+with its RTL and bench change kept as a patch in `eco/`.
 
 ## ECO after freeze
 
@@ -78,19 +93,46 @@ the frozen layout. The RTL, bench and document change is the patch
 read that returned it set, a present alarm wins over the clear, and a read
 served while the memories are busy clears nothing. `flow/eco_lomf.tcl`
 rewires one NAND, one multiplexer, one AOI and one inverter of the spare
-groups and routes the four new nets, and stops if any cell was added,
-moved or resized. `scripts/check_base_xor.py` compares every layer below
-Metal1 of the ECO's GDS with the frozen GDS. The ECO has its own sign-off
-configuration, `signoff/mayfly_tsi_lomf.toml`, with the same limits, a
-`[frozen]` table and goals of zero cells added, removed, resized or moved.
+groups, routes the new nets with jumpers for their antennas, and stops if
+any cell was added, moved or resized or an antenna is left.
+`scripts/check_base_xor.py` compares every layer below Metal1 of the ECO's
+GDS with the frozen GDS. The ECO has its own sign-off configuration,
+`signoff/mayfly_tsi_lomf.toml`, with the same limits, a `[frozen]` table
+and goals of zero cells added, removed, resized or moved.
+
+## Hand-off
+
+`make handoff` (or `make views`) builds the hand-off of the post-ECO
+layout from the ECO's database and writes it to `build/eco_lomf/views/`.
+Each timing view comes from an OpenROAD session of its own. The target
+then runs the scan shift and MBIST simulations on the ECO's netlist,
+checks that the committed pinout equals the layout's, and lists every
+file with its SHA-256 sum in `SHA256SUMS`. The views are generated and
+none is committed. The integration notes for board and test engineers
+are in `doc/integration.rst`.
+
+| Item | Target | File under `build/` |
+|---|---|---|
+| Merged GDS with pad ring, seal ring and fill | `make eco-lomf`, copied by `make handoff` | `eco_lomf/lomf.gds`, `eco_lomf/views/mayfly_tsi.gds` |
+| ECO database and DEF | `make eco-lomf`, copied by `make handoff` | `eco_lomf/lomf.odb`, `eco_lomf/lomf.def`, `eco_lomf/views/mayfly_tsi.odb`, `.def` |
+| Abstract LEF | `make handoff` | `eco_lomf/views/mayfly_tsi.lef` |
+| Liberty, slow, typical, fast | `make handoff` | `eco_lomf/views/mayfly_tsi_{slow,typ,fast}.lib` |
+| Scan-inserted netlist | `make handoff` | `eco_lomf/views/mayfly_tsi.v` |
+| SPEF per corner | `make eco-lomf` extracts, `make handoff` copies | `eco_lomf/views/mayfly_tsi_{slow,typ,fast}.spef` |
+| SDC per mode | `make handoff` | `eco_lomf/views/mayfly_tsi_{func,shift,mbist}.sdc` |
+| Pinout | `make pinout` writes `doc/pinout.rst`; `make handoff` fails if the layout differs from it | `eco_lomf/views/pinout.rst` |
+| Scan shift simulation, all 8 chains | `make handoff` | `eco_lomf/gatesim/scan_shift.log`, copied to `eco_lomf/views/` |
+| MBIST simulation, all 14 macros, clean and with a stuck bit | `make handoff` | `eco_lomf/gatesim/mbist.log`, `mbist_stuck.log`, copied to `eco_lomf/views/` |
+| File list with checksums | `make handoff` | `eco_lomf/views/SHA256SUMS` |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | the specification: function, formats, timing, context fields, unit interfaces |
+| `doc/specification.rst` | the specification: function, formats, timing, context fields, unit interfaces, floorplan and sizes |
 | `doc/interface.rst` | ports, registers, and the outcome of requests that meet |
-| `doc/pinout.rst` | pad order on each side |
+| `doc/pinout.rst` | the 64 pads with side, position, cell, drive and bond pad centre, generated from the final layout |
+| `doc/integration.rst` | supplies, clocks, reset, SPI and bus timing, loads, test modes, power and open items, for board and test engineers |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/verification.rst` | the testbench, its runs and what they do not check |
 | `runs/` | the run table and a record of each run that decided something |
@@ -111,14 +153,31 @@ repository.
 | `make lint` | Verilator lint of the core |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, spare cells, detailed placement |
-| `make check-floorplan` | floorplan and scan targets on the placed design |
+| `make check-floorplan` | floorplan, pinout, spare and scan targets on the placed design |
 | `make ci-checks` | the test command of continuous integration |
-| `make gds` | clock tree, routing, fill, the three repair ECO rounds and the merged GDS |
-| `make views` | LEF, Liberty for each corner, netlist, SPEF and SDC beside the GDS |
-| `make signoff` | everything from a clean checkout, the project's own checks, then the whole sign-off |
+| `make gds` | clock tree, shift hold repair, SRAM input slew, routing, fill, the three repair ECO rounds and the merged GDS |
+| `make check-backend` | utilization, decap, clock skew, insertion delay and SRAM clock lead on the repaired layout |
+| `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
 | `make eco-lomf` | the sticky loss-of-multiframe alarm: patched copy, its synthesis, the metal-only ECO on the frozen database, its GDS and the base-layer XOR |
 | `make eco-lomf-bench` | the bench of the patched copy, with the run `lomf_sticky` |
+| `make handoff` | the hand-off views of the post-ECO layout, with its scan and MBIST simulations |
+| `make signoff` | everything from a clean checkout: both levels, the project's own checks, both whole sign-offs with their record, the release bars when nothing is pending, and the hand-off |
 
-The test command is `make ci-checks`, which `.ci/run` calls.
+## Continuous integration
+
+CI runs `.ci/run`, which checks that the tools are installed and calls
+the test command `make ci-checks`. The target starts two sign-off runs in
+the background, one for lock, design, bench and coverage on 2 jobs and one
+for the mutants on 11 jobs, since a single run builds its benches one
+after another. Beside them it synthesizes the design, checks the
+read-complete strobe in the netlist, runs the flow through detailed
+placement on 2 threads, and then holds the placed database to the
+floorplan and scan targets and runs the early sign-off on it. Every part
+runs to its end, and the target fails when any part fails. Scan stitching
+and the stages after placement are not built in CI. Limited to 4 cores,
+on a machine that was running an 8-thread layout at the same time, the
+whole target took 29.7 minutes of wall time and 74.5 minutes of CPU time.
+At the full sizing it is estimated at about 11 minutes, with the mutants
+the longest part; that has not yet been measured on an idle machine.
 
 `build/` holds every generated file and is not part of the repository.
