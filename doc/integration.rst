@@ -656,10 +656,10 @@ figures of the final layout are given in the table below.
      - Value
      - Limit
    * - Workload power at the typical corner
-     - 48.58 mW
+     - 48.61 mW
      -
    * - Static IR drop on ``VDD``
-     - 0.57%, 6.86 mV
+     - 0.57%, 6.87 mV
      - 1.6%
    * - Static IR drop on ``VSS``
      - 0.56%, 6.67 mV
@@ -717,9 +717,9 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-The chip is not signed off. The first sign-off of the layout of run B09
-failed on the clock slew at two register clock pins, 170 ps against
-150 ps at the typical corner, which the last ECO round mends with a
-buffer beside each. The sign-off of that repaired layout and of the
-alarm ECO on it had not ended when this was written. Every other figure
-in this document comes from run B09.
+The frozen layout passes its whole sign-off (run B09). The chip as handed
+off adds the metal-only alarm change (run E02), whose base layers equal
+the frozen layout's and whose bench passes; its own whole sign-off and the
+release bars of both layouts had not ended when this was written, so the
+chip is not yet released. Every figure in this document comes from run
+B09.

@@ -259,3 +259,23 @@ pins.
    Clock pin u_core.u_frm_ctx.rdata[42]$_DFF_PN0_/CLK at 0.193 ns: clkbuf_pin12687 beside it
    Clock pin u_core.u_tsi_ctl.flip_unit[255]$_DFFE_PN0P_/CLK at 0.204 ns: clkbuf_pin12688 beside it
 
+8. Whole sign-off of the repaired layout
+========================================
+
+The whole sign-off of the database after the last ECO round (``signoff run
+signoff/mayfly_tsi.toml -j 7 --record``, 80 minutes beside the alarm ECO's
+run) passed every check that applies to the frozen level.
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21; slew/func/typ_1p20V_25C: 64.158 ps (at most 150), 0 of 3820 pins over
+   PASS  slack        63 of 63; setup/func/slow_1p08V_125C: 0.1087 ns, vt_ptr_event to pointer_count[0]
+   PASS  electrical   slew, capacitance and fanout: 0 pins over at slow and typical
+   PASS  parasitics   0 of 28095 loaded nets have no or partial parasitics, at every corner
+   PASS  ir           VDD 0.57217 %, VSS 0.55575 % (at most 1.6)
+   PASS  drc          863 KLayout rules and density; 845 bond-pad markers inside black boxes not counted
+   PASS  mutants      26 of 30 (86.7%), control 19 of 20 (95%)
+   PASS  coverage     lines 99.714 %, branches 99.736 %
+   figures: setup_slack_ns=0.1087 hold_slack_ns=0.063253 power_mw=48.609 cell_area_um2=5.0177e+05
+   SIGNOFF PASS mayfly_tsi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+

@@ -126,10 +126,11 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0
      - 0 counted (845 bond-pad markers not counted)
      - 1,231,791
-     - 27,077 logic cells; clocks failed on 2 pins
+     - 27,077 logic cells; first sign-off failed clocks on 2 pins, the
+       repaired layout's passed (SIGNOFF PASS)
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
 ``b04_rebuild.rst``, ``b05_eco.rst``, ``b07_rebuild.rst``,
 ``b08_eco_signoff.rst``, ``e01_lomf_eco.rst``, ``r01_spare_tie_net.rst`` and
-``b09_closure.rst``.
+``b09_closure.rst``, ``e02_lomf_eco.rst`` and ``v10_release.rst``.

@@ -1,15 +1,15 @@
 name,figure,value
 mayfly_tsi,bench_ds0_per_frame,2016
-mayfly_tsi,cell_area_um2,501718
+mayfly_tsi,cell_area_um2,501765
 mayfly_tsi,core_area_um2,2.15842e+06
 mayfly_tsi,die_area_um2,4.80486e+06
 mayfly_tsi,excepted_endpoints,8286
 mayfly_tsi,exceptions,25
-mayfly_tsi,hold_slack_ns,0.063287
+mayfly_tsi,hold_slack_ns,0.063253
 mayfly_tsi,max_delays_ns,108.587
 mayfly_tsi,period_ns,8.5734
-mayfly_tsi,power_mw,48.5815
-mayfly_tsi,setup_slack_ns,0.108604
+mayfly_tsi,power_mw,48.6086
+mayfly_tsi,setup_slack_ns,0.108704
 mayfly_tsi,synth_cells,23508
 mayfly_tsi,timed_endpoints,40642
-mayfly_tsi,wire_length_um,1.75783e+06
+mayfly_tsi,wire_length_um,1.75784e+06

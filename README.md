@@ -10,28 +10,27 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Routed layout](doc/layout_routed.png)
+![Routed layout after the ECO](doc/layout_routed.png)
 
-The picture is the routed and merged layout of run B08 in `runs/`, after
-its repair ECO, without fill. The layout of run B09 differs in its repair
-and spare cells, not in its floorplan.
+The picture is the merged layout of the chip as handed off, the frozen
+layout of run B09 with the metal-only alarm ECO of run E02, without fill,
+made by `make layout-image FLOW_BUILD_DIR=build/eco_lomf GDS_SOURCE=lomf`
+from the flow of commit 3c41f6d.
 
 ## Status
 
-The design is not signed off. Every closure item of the frozen layout is
-fixed at its cause in the committed flow (run B09 in `runs/`): scan-shift
-hold is repaired after the clock tree, each SRAM has its own address
-registers and every SRAM input keeps a margin to its slew limit, the spare
-tie nets split by OpenROAD's wire ordering are mended (run R01), and the
-SRAM clocks lead the registers inside the plan's window. The first whole
-sign-off of the rebuilt layout (`--record`) passed 28 checks and failed
-`clocks` on two register clock pins, 170 ps of slew against 150 ps at the
-typical corner; the last ECO round now buffers them, and the sign-off of
-the repaired layout and of the alarm ECO on it (run E02) had not ended
-when this was written. `signoff/pending` is empty, since every miss that
-it listed after run B08 passes in run B09. The figures below are from the
-first sign-off of run B09, at commit 7c673d9's flow plus the last ECO
-round, unless noted.
+The frozen layout is signed off: the whole sign-off of run B09 ended
+SIGNOFF PASS, 29 checks passed and none failed, on the layout rebuilt from
+synthesis with every closure fix in the committed flow (runs B09 and R01 in
+`runs/`). Scan-shift hold is repaired after the clock tree, each SRAM has
+its own address registers and every SRAM input keeps a margin to its slew
+limit, the spare tie net that OpenROAD's wire ordering split is whole, and
+the SRAM clocks lead the registers inside the plan's window. The chip as
+handed off, the frozen layout with the metal-only alarm ECO (run E02), is
+not yet signed off: its whole sign-off and the release bars of both levels
+had not ended when this was written. `signoff/pending` is empty. The
+figures below are from run B09's last sign-off, at the flow of commit
+8f32717, unless noted.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -42,7 +41,7 @@ round, unless noted.
 | Egress frame start | ingress + 2446 line clocks | checked at every C1 in every run | bench | met |
 | Connection-memory read to egress FIFO write | at most 10 cycles | 9 cycles by design, 8 from request to write in the unit bench | specification 7.10 | met |
 | Static IR drop at the workload | 1.6% per rail | 0.57% on VDD, 0.56% on VSS, fed from the pads only | run B09 | met |
-| Power at the workload, typical corner | (figure) | 48.58 mW | run B09 | - |
+| Power at the workload, typical corner | (figure) | 48.61 mW | run B09 | - |
 | Decap | 60% of empty row sites | 70.5% | run B09, `make check-backend` | met |
 | Spare cells | 2% of cell area, every cell within 150 um | 5.40%, 145.5 um | run B09, `make check-floorplan` | met |
 | Utilization | 53% at freeze; at most 70% routed | 53.5% after global placement, 57.1% routed | run B09 | met |
@@ -57,19 +56,22 @@ round, unless noted.
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 19 of 20 | run B09, CI | met |
 | Coverage | 90% of lines and branches | 99.7% and 99.7% | run B09, CI | met |
 | Equivalence, RTL match, crossings, structure, gate simulation | pass | pass | run B09 | met |
-| Clock slew at the register pins | 150 ps at typical | 170 ps on 2 of 3,820 pins in the first sign-off; the last ECO round buffers both | run B09 | open |
-| Metal-only alarm ECO after freeze | base layers unchanged | rebuilt on the layout of run B09; its sign-off had not ended | run E02 | open |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by the first sign-off of run B09 | runs B09, E02 | open |
-| Release bars | nothing open | not run | release record V10 | open |
+| Clock slew at the register pins | 150 ps at typical | 64 ps worst, 0 of 3,820 pins over | run B09 | met |
+| Parasitics | every loaded net extracted whole | 0 of 28,095 nets partial, at every corner | run B09 | met |
+| Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, 122,937 cells unchanged, base-layer XOR empty on 20 layers, bench 13 of 13 with `lomf_sticky`; its whole sign-off had not ended | run E02 | open |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by run B09 | run B09 | met |
+| Release bars | nothing open | frozen level running, alarm ECO not run | release record V10 | open |
 | CI time | about 20 minutes on `chip` | estimated at 11 minutes at the full sizing; 29.7 minutes measured at 4 cores beside an 8-thread layout | CI section | open |
 | Planned size | about 31,000 cells | 21,265 synthesized cells as sign-off counts them; 27,077 after the clock tree, repair and ECO, beside 1,968 spare and 1,289 antenna-diode cells | run B09 | below plan |
 
 ## Release 1.0
 
-Release 1.0 is not marked. Its bars (`signoff run --release` on both
-configurations, after each has written its record) have not been run, the
-whole sign-off of the alarm ECO has not ended, and the last repaired
-layout's sign-off is running.
+Release 1.0 is not marked. The frozen level passes its whole sign-off
+(run B09). The alarm ECO has been rebuilt on it with its base layers
+unchanged, its bench passes, and its hand-off views are built, but its
+whole sign-off and the release bars (`signoff run --release`, which must
+run apart from the run that writes the record) had not ended. The release
+record is `runs/v10_release.rst`.
 
 ## RTL freeze
 
