@@ -36,4 +36,4 @@ the jumper step found nothing to mend.
 The ECO took 1,403 s. The XOR compares every layer below Metal1 of the
 ECO's GDS with the frozen GDS of run B09.
 
-@@LOMF_SIGNOFF@@
+The whole sign-off of the ECO (``signoff run signoff/mayfly_tsi_lomf.toml -j 6 --record``) had not ended when this was written.
