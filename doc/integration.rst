@@ -719,7 +719,8 @@ included. The bond pad has no timing view.
 
 The frozen layout passes its whole sign-off (run B09). The chip as handed
 off adds the metal-only alarm change (run E02), whose base layers equal
-the frozen layout's and whose bench passes; its own whole sign-off and the
-release bars of both layouts had not ended when this was written, so the
-chip is not yet released. Every figure in this document comes from run
-B09.
+the frozen layout's and whose bench passes. Its own sign-off found the net
+``alarm_lomf_core``, from the alarm register to the ``alarm_lomf`` pad,
+open in the ECO's routing, so the pin ``alarm_lomf`` is not driven in that
+layout. The chip is not released until that net is routed again and the
+sign-off passes. Every figure in this document comes from run B09.

@@ -36,4 +36,31 @@ the jumper step found nothing to mend.
 The ECO took 1,403 s. The XOR compares every layer below Metal1 of the
 ECO's GDS with the frozen GDS of run B09.
 
-The whole sign-off of the ECO (``signoff run signoff/mayfly_tsi_lomf.toml -j 6 --record``) had not ended when this was written.
+The ECO's whole sign-off (``signoff run signoff/mayfly_tsi_lomf.toml -j 6
+--record``, 72 minutes) passed 27 checks, frozen (no cell added, removed,
+resized or moved), equivalence, DRC, gate simulation, bench, mutants,
+slack, electrical, clocks, IR drop and its goals among them, and failed
+routing, LVS and parasitics on one open net.
+
+.. code-block:: text
+
+   fail opens: 1 of 28139 signal nets open: alarm_lomf_core (u_pad_alarm_lomf/c2p on
+        Metal3 at 1720.000 319.855 um does not reach place11176/A)
+   fail opens: 1 opens: alarm_lomf_core is in 2 pieces, the smallest with
+        u_pad_alarm_lomf/c2p (1720.00, 230.00)
+   fail slow_1p08V_125C: 1 of 28095 loaded nets have no or partial parasitics: alarm_lomf_core
+   figures: setup_slack_ns=0.090016 hold_slack_ns=0.063236 power_mw=48.613
+   SIGNOFF FAIL mayfly_tsi_lomf (not signed off): 27 passed; failed: routing, lvs, parasitics
+
+The ECO routes ``alarm_lomf_core`` again, since the alarm flop's output
+pin joins the new logic. Its wire in the ECO's database is 98 um long,
+against 446 um in run B09, and ends short of the pad, 370 um to the south;
+the detailed router reported no violation. The run differs from run E01,
+whose route of the same net was whole, in the jumper step: after the
+incremental global route, ``repair_antennas -jumper_only`` warned that its
+routing source was the detailed routing (GRT-0121). That this lost the
+destroyed net's path to the pad is the likely cause, not yet shown. The
+next attempt is to route the touched nets again without the jumper step,
+mend an antenna miss by routing its net again, and have the ECO check that
+every touched net reaches all its pins before the GDS. The three misses
+are in ``signoff/pending``, and the chip as handed off is not signed off.

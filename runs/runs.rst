@@ -128,6 +128,15 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 1,231,791
      - 27,077 logic cells; first sign-off failed clocks on 2 pins, the
        repaired layout's passed (SIGNOFF PASS)
+   * - E02
+     - metal-only LOMF ECO on the database of B09, whole sign-off
+     - +0.090
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0 counted; 1 open net (alarm_lomf_core)
+     - 1,231,838
+     - 0 added, moved or resized
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,

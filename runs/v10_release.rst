@@ -4,10 +4,9 @@ V10 Release 1.0 run
 
 This is the record of the run from which the figures of release 1.0 come:
 both levels built from an empty build folder, every project check, both
-whole sign-offs with their record, and the hand-off views. The frozen level ended SIGNOFF PASS. The alarm ECO's sign-off
-and the release bars of the frozen level had not ended when this was
-written, and the ECO's release bars were not run, so release 1.0 is not
-signed off.
+whole sign-offs with their record, and the hand-off views. The frozen
+level ended SIGNOFF PASS. The alarm ECO, which is the chip as handed off,
+ended SIGNOFF FAIL on one open net, so release 1.0 is not signed off.
 
 1. What ran
 ===========
@@ -54,7 +53,7 @@ hand-off views were built from its database.
    * - alarm ECO, whole sign-off
      - ``signoff run signoff/mayfly_tsi_lomf.toml -j 6 --record``
      - 01:16
-     - had not ended when this was written
+     - SIGNOFF FAIL, 27 passed, routing, LVS and parasitics failed on the open net ``alarm_lomf_core`` (run E02), 72 minutes
    * - hand-off
      - ``make handoff``
      - 01:16
@@ -141,10 +140,8 @@ nets' parasitics in the same session.
 ==========
 
 The release bars of the alarm ECO (``signoff run
-signoff/mayfly_tsi_lomf.toml --release``) were not run. Sign-off writes the
-record and applies the release bars in separate runs, each as long as a
-whole sign-off, and that run did not fit the session after the ECO's
-record run. Release 1.0 is therefore not signed off; ``make signoff`` runs
+signoff/mayfly_tsi_lomf.toml --release``) were not run, since its record
+run failed and its misses are pending. Release 1.0 is therefore not signed off; ``make signoff`` runs
 the bars when nothing is pending. ``make signoff`` was not run from end to
 end in one invocation on this commit, as section 1 describes. CI was not
 run at its full sizing on an idle machine.
