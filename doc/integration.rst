@@ -717,7 +717,8 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-The frozen layout passes its whole sign-off (run B09). The chip as handed
+The frozen layout passes its whole sign-off and the release bars (run
+B09). The chip as handed
 off adds the metal-only alarm change (run E02), whose base layers equal
 the frozen layout's and whose bench passes. Its own sign-off found the net
 ``alarm_lomf_core``, from the alarm register to the ``alarm_lomf`` pad,

@@ -59,8 +59,20 @@ the detailed router reported no violation. The run differs from run E01,
 whose route of the same net was whole, in the jumper step: after the
 incremental global route, ``repair_antennas -jumper_only`` warned that its
 routing source was the detailed routing (GRT-0121). That this lost the
-destroyed net's path to the pad is the likely cause, not yet shown. The
-next attempt is to route the touched nets again without the jumper step,
-mend an antenna miss by routing its net again, and have the ECO check that
-every touched net reaches all its pins before the GDS. The three misses
-are in ``signoff/pending``, and the chip as handed off is not signed off.
+destroyed net's path to the pad is the likely cause, not yet shown. 
+
+A second attempt ran the same ECO without the jumper step, in a scratch
+folder on the same frozen database at 6 threads. It stopped on the
+antenna rule again, on the net that the jumper step was added for.
+
+.. code-block:: text
+
+   Net: eco_lomf_keep, pin spare_08_02_aoi0/A2, Metal4 cumulative area ratio 481.29 (at most 200)
+   Error: ECO-LOMF: 1 antenna violations after routing
+
+So the jumper step is needed for the antenna and, as it runs now, costs
+the pad net its route. The next attempt is to run the jumper step on
+``eco_lomf_keep`` alone, or to route that net again after detailed routing
+with its long run on Metal5, and to have the ECO check that every touched
+net reaches all its pins before the GDS. The three misses are in
+``signoff/pending``, and the chip as handed off is not signed off.

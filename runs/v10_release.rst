@@ -5,8 +5,15 @@ V10 Release 1.0 run
 This is the record of the run from which the figures of release 1.0 come:
 both levels built from an empty build folder, every project check, both
 whole sign-offs with their record, and the hand-off views. The frozen
-level ended SIGNOFF PASS. The alarm ECO, which is the chip as handed off,
-ended SIGNOFF FAIL on one open net, so release 1.0 is not signed off.
+level ended SIGNOFF PASS, and SIGNOFF PASS again with the release bars.
+The alarm ECO, which is the chip as handed off, ended SIGNOFF FAIL on one
+open net, so release 1.0 is not signed off.
+
+.. code-block:: text
+
+   SIGNOFF PASS mayfly_tsi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mayfly_tsi: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+   SIGNOFF FAIL mayfly_tsi_lomf (not signed off): 27 passed; failed: routing, lvs, parasitics
 
 1. What ran
 ===========
@@ -59,9 +66,9 @@ hand-off views were built from its database.
      - 01:16
      - done 01:24; 18 files listed in ``SHA256SUMS``, scan shift and both MBIST runs pass on the ECO's netlist, pinout equal to the layout's
    * - release bars, frozen level
-     - ``signoff run signoff/mayfly_tsi.toml -j 7 --release``
+     - ``signoff run signoff/mayfly_tsi.toml -j 7 --release --out build/signoff/mayfly_tsi_release``
      - 01:57
-     - had not ended when this was written
+     - SIGNOFF PASS, 30 passed, the record's 16 figures within their bars, 49 minutes
    * - release bars, alarm ECO
      - ``signoff run signoff/mayfly_tsi_lomf.toml --release``
      - -

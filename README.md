@@ -20,7 +20,8 @@ from the flow of commit 3c41f6d.
 ## Status
 
 The frozen layout is signed off: the whole sign-off of run B09 ended
-SIGNOFF PASS, 29 checks passed and none failed, on the layout rebuilt from
+SIGNOFF PASS, 29 checks passed and none failed, and SIGNOFF PASS again
+with the release bars (30 checks), on the layout rebuilt from
 synthesis with every closure fix in the committed flow (runs B09 and R01 in
 `runs/`). Scan-shift hold is repaired after the clock tree, each SRAM has
 its own address registers and every SRAM input keeps a margin to its slew
@@ -30,8 +31,9 @@ the SRAM clocks lead the registers inside the plan's window.
 The chip as handed off, the frozen layout with the metal-only alarm ECO
 (run E02), is not signed off. Its whole sign-off passed 27 checks and
 failed routing, LVS and parasitics on one net, `alarm_lomf_core`, which the
-ECO routed again and left short of its output pad. The three misses stand
-in `signoff/pending` with their figures and the next step. The figures
+ECO routed again and left short of its output pad. Without the ECO's
+antenna jumper step the route stops on an antenna miss instead. The three
+misses stand in `signoff/pending` with their figures and the next step. The figures
 below are from run B09's last sign-off, at the flow of commit 8f32717,
 unless noted.
 
@@ -63,7 +65,7 @@ unless noted.
 | Parasitics | every loaded net extracted whole | 0 of 28,095 nets partial, at every corner | run B09 | met |
 | Metal-only alarm ECO after freeze | base layers unchanged | four spare gates rewired, 122,937 cells unchanged, base-layer XOR empty on 20 layers, bench 13 of 13 with `lomf_sticky`; its whole sign-off passed 27 checks and failed routing, LVS and parasitics on the open net `alarm_lomf_core` | run E02 | open |
 | Sign-off record | figures within 2% of `runs/signoff.csv` | recorded by runs B09 and E02 | runs B09, E02 | met |
-| Release bars | nothing open | frozen level running when this was written; alarm ECO not run, its misses pending | release record V10 | open |
+| Release bars | nothing open | frozen level SIGNOFF PASS (30 checks); alarm ECO not run, its misses pending | release record V10 | open |
 | CI time | about 20 minutes on `chip` | estimated at 11 minutes at the full sizing; 29.7 minutes measured at 4 cores beside an 8-thread layout | CI section | open |
 | Planned size | about 31,000 cells | 21,265 synthesized cells as sign-off counts them; 27,077 after the clock tree, repair and ECO, beside 1,968 spare and 1,289 antenna-diode cells | run B09 | below plan |
 
@@ -74,7 +76,7 @@ the frozen level passes its whole sign-off (run B09), and the chip as
 handed off, with the alarm ECO (run E02), fails routing, LVS and
 parasitics on the open net `alarm_lomf_core`, listed in `signoff/pending`.
 Its hand-off views are built by `make handoff` from the ECO's database.
-The release bars were started on the frozen level and not run on the
+The frozen level also passes the release bars; they were not run on the
 ECO. No tag marks the release.
 
 ## RTL freeze
