@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-strobe check-route-layers report-endpoints views signoff clean
+.PHONY: all lint bench function ci ci-checks check-route-layers report-endpoints views signoff clean
 
 all: bench
 
@@ -64,7 +64,6 @@ ci-checks:
 	trap 'kill $$function_job $$mutant_job 2>/dev/null' INT TERM; \
 	failed=; \
 	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
-	  $(MAKE) check-strobe || failed="$$failed check-strobe"; \
 	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
 	    $(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed check-floorplan"; \
 	    $(SIGNOFF) --early $(FLOW_BUILD_DIR)/7_place.odb -j $(CI_FLOW_CORES) --out $(CI_OUT)/ci-early \
@@ -81,10 +80,6 @@ ci-checks:
 	cat $(CI_OUT)/ci-mutants.log; \
 	if [ -n "$$failed" ]; then echo "ci-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "ci-checks: PASS"
-
-# The read-complete strobe that the alarm change after freeze needs
-check-strobe: $(SYNTH_NETLIST)
-	python3 scripts/check_strobe_net.py $<
 
 # Signal wiring on Metal1 to Metal5, in place of the routing check's
 # count of the bond pads
@@ -107,20 +102,18 @@ build/mayfly_tsi/reports/endpoints_%.rpt: build/mayfly_tsi/$(GDS_SOURCE).odb bui
 # Hand-off views come from the post-ECO layout (flow/handoff.mk)
 views: handoff
 
-# Every level from a clean checkout to GDS, the project's own checks, then
-# the whole sign-off of the frozen layout beside the ECO after freeze and
-# its own sign-off, each writing its figures to the record, then the
-# hand-off views. With nothing pending, each level then runs once more
-# with the release bars, which compare the figures with the record and
-# cannot write it. A failing check does not stop the ones after it, and
-# fails the target.
-SIGNOFF_JOBS      ?= 8
-SIGNOFF_LOMF_JOBS ?= 6
+# The chip from a clean checkout to GDS, the project's own checks, then
+# the whole sign-off, which writes its figures to the record, and the
+# hand-off views. With nothing pending, sign-off runs once more with the
+# release bars, which compare the figures with the record and cannot
+# write it. A failing check does not stop the ones after it, and fails
+# the target.
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) gds
 	status=0; \
-	$(MAKE) -k check-floorplan check-strobe check-backend check-route-layers || status=1; \
+	$(MAKE) -k check-floorplan check-backend check-route-layers || status=1; \
 	$(MAKE) -k scan-sim reset-sim SCAN_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) -j 3 report-endpoints || status=1; \
@@ -128,13 +121,7 @@ signoff:
 	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo yes); \
 	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/mayfly_tsi.log 2>&1 && \
 	  { [ -z "$$release" ] || signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release \
-	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } & frozen=$$!; \
-	{ $(MAKE) eco-lomf eco-lomf-bench && \
-	  signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --record \
-	    > build/signoff/mayfly_tsi_lomf.log 2>&1 && \
-	  { [ -z "$$release" ] || signoff run signoff/mayfly_tsi_lomf.toml -j $(SIGNOFF_LOMF_JOBS) --release \
-	      --out build/signoff/mayfly_tsi_lomf_release > build/signoff/mayfly_tsi_lomf_release.log 2>&1; }; } || status=1; \
-	wait $$frozen || status=1; \
+	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } || status=1; \
 	tail -n 30 build/signoff/mayfly_tsi*.log; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
@@ -145,11 +132,5 @@ ci:
 clean:
 	rm -rf build/*
 
-# ======================================================================
-# ECO after freeze
-# ======================================================================
-
-include flow/eco_lomf.mk
-
-# Hand-off views of the post-ECO layout
+# Hand-off views of the final layout
 include flow/handoff.mk

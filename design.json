@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_512x16.sv",
     "rtl/sram_256x64.sv",
@@ -65,7 +66,8 @@
       "+test=spi",
       "+test=idle_bist",
       "+test=drift",
-      "+test=workload"
+      "+test=workload",
+      "+test=lomf_sticky"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,7 +103,7 @@ and that test's result. A row stays open until its test exists and passes.
      - minor
      - A read-complete strobe after the last data bit is in the RTL before
        freeze.
-     - bench run ``spi`` (aborted read, event during a read); ECO bench
+     - bench run ``spi`` (aborted read, event during a read); bench
        run ``lomf_sticky`` (reads aborted after 30 and 39 clocks, then a
        full read that returns 1)
      - pass (run E01)
@@ -121,7 +121,7 @@ and that test's result. A row stays open until its test exists and passes.
      - serious
      - Clear-on-read clears only what the read returned. Events after the
        capture are kept.
-     - bench run ``spi``; ECO bench run ``lomf_sticky`` (a read captured
+     - bench run ``spi``; bench run ``lomf_sticky`` (a read captured
        as 0 while an alarm comes and goes)
      - pass (run E01)
    * - R2-3
@@ -145,5 +145,8 @@ and that test's result. A row stays open until its test exists and passes.
      - serious
      - The strobe clears the event bits and counters of its register before
        freeze.
-     - ``scripts/check_strobe_net.py`` in CI on the synthesized netlist
-     - pass; frozen netlist not yet made
+     - release 1.0: ``scripts/check_strobe_net.py`` in CI on the
+       synthesized netlist; from release 1.1 the held LOMF bit loads the
+       strobe in the RTL, and bench run ``lomf_sticky`` clears it by the
+       strobe
+     - pass (run C01 for 1.0; main-line bench for 1.1)

@@ -118,7 +118,7 @@ pinout. The table below gives each port's direction, clock and function.
    * - ``alarm_lomf``
      - out
      - async
-     - loss of signaling multiframe on any tributary
+     - loss of signaling multiframe on any tributary, held until read
 
 Loss of signal is declared when no ingress byte has arrived for 256 core
 cycles, or no C1 indication for two frames (4860 bytes). It clears after
@@ -175,8 +175,8 @@ given in the table below.
      - ``ALARM``
      - RO
      - ``0x0000``
-     - 0 LOS, 1 LOP, 2 AIS, 3 LOF, 4 LOMF (state); 5 egress realign,
-       6 ingress overflow (events, clear on read)
+     - 0 LOS, 1 LOP, 2 AIS, 3 LOF (state); 4 LOMF (held, clear on
+       read); 5 egress realign, 6 ingress overflow (events, clear on read)
    * - ``0x0011``
      - ``ALARM_EVENT``
      - RW1C
@@ -224,13 +224,17 @@ given in the table below.
 The ``ALARM`` state bits are the OR over the paths and over the tributaries
 in use (84 in VT1.5 mode, 63 in TU-12 mode), and drive the alarm pins
 directly. Tributary status of a tributary that is not in use reads 0.
+``ALARM`` bit 4 is set while any tributary in use is in LOMF and holds
+until it is read. It drives ``alarm_lomf``, which holds with it.
 
 A field that clears on read is cleared by the read-complete strobe of a
 read of its register, not by the read request. A counter is reduced by the
 value that the read returned, so events counted between the capture of the
 read data and the strobe are kept. An event bit is cleared only if the read
 returned it as 1 and no new event has come since the capture, so an event
-is never lost between two reads.
+is never lost between two reads. The held LOMF bit is cleared only if the
+read returned it as 1 and LOMF is absent in the cycle of the strobe. A read
+that returned ``0xFFFF`` clears nothing.
 
 3. Requests that meet
 =====================

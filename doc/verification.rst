@@ -194,12 +194,23 @@ The runs and what each covers are given in the table below.
        rule; prints ``FIGURE ds0_per_frame`` with the least number of
        correct DS0s in one frame
      - throughput, power activity
+   * - ``lomf_sticky``
+     - E1 with CRC-4 and CAS, every tributary searching its pointer, then
+       found; a path AIS during a held read; CAS switched off and on;
+       MBIST started from the pin
+     - ``ALARM`` bit 4 and ``alarm_lomf`` held until a full read returns
+       them; reads aborted after 30 and 39 clocks and reads of other
+       registers clear nothing; a read captured as 0 keeps a later LOMF;
+       a read served as ``16'hFFFF`` during MBIST clears nothing
+     - held loss-of-multiframe alarm, clear on read
 
-All seven runs take 42.7 ms of simulated time, against 37.3 ms before the
-pointer, alarm and page-rule checks were added. Their wall time, which
-sign-off reports as ``rtl_simulation_s`` against a limit of 40 s, follows
-the load of the machine. At a load average of ten it was 52 s, where the
-seven runs as they stood before took 42 s.
+The first seven runs take 42.7 ms of simulated time, against 37.3 ms
+before the pointer, alarm and page-rule checks were added. Their wall
+time, which sign-off reports as ``rtl_simulation_s`` against a limit of
+40 s, follows the load of the machine. At a load average of ten it was
+52 s, where the seven runs as they stood before took 42 s. With
+``lomf_sticky`` the eight runs took 60 s in the main line's first bench
+check of them, on 8 jobs.
 
 5. Mutants and coverage
 =======================

@@ -1,18 +1,13 @@
 # ----------------------------------------------------------------------
-# handoff.mk  Hand-off views of the post-ECO layout
+# handoff.mk  Hand-off views of the final layout
 # ----------------------------------------------------------------------
 
-# The simulations run again in the ECO's folder, where only the test
-# rules apply
-ifneq ($(FLOW_BUILD_DIR),$(LOMF_DIR))
-
-HANDOFF_SRC     ?= $(LOMF_DIR)
+HANDOFF_SRC     ?= $(FLOW_BUILD_DIR)
+HANDOFF_STAGE   ?= $(GDS_SOURCE)
 HANDOFF_DIR     ?= $(HANDOFF_SRC)/views
-HANDOFF_DB       = $(HANDOFF_SRC)/lomf.odb
+HANDOFF_DB       = $(HANDOFF_SRC)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS  = slow typ fast
 HANDOFF_MODES    = func shift mbist
-
-# The ECO rewires spare gates only, so the frozen layout's chains hold
 HANDOFF_CHAINS  ?= $(FLOW_BUILD_DIR)/scan_chains.txt
 
 PINOUT_DOC  ?= doc/pinout.rst
@@ -36,12 +31,12 @@ HANDOFF_LOGS  = scan_shift.log mbist.log mbist_stuck.log
 # ======================================================================
 
 # Views and the committed pinout first, then the test simulations on the
-# ECO's netlist, each run by the rules of dft.mk scoped to the ECO's folder
+# final netlist by the rules of dft.mk
 handoff: handoff-views
 	diff -u $(PINOUT_DOC) $(HANDOFF_DIR)/pinout.rst || \
 	  { echo "$(PINOUT_DOC) differs from the final layout; make pinout writes it again"; exit 1; }
-	$(MAKE) scan-sim mbist-sim FLOW_BUILD_DIR=$(HANDOFF_SRC) SCAN_CHAINS=$(HANDOFF_CHAINS) \
-	  SCAN_NETLIST=$(HANDOFF_SRC)/lomf_sim.v MBIST_NETLIST=$(HANDOFF_SRC)/lomf_sim.v
+	$(MAKE) scan-sim mbist-sim SCAN_CHAINS=$(HANDOFF_CHAINS) \
+	  SCAN_NETLIST=$(HANDOFF_SRC)/$(HANDOFF_STAGE)_sim.v MBIST_NETLIST=$(HANDOFF_SRC)/$(HANDOFF_STAGE)_sim.v
 	cp $(addprefix $(HANDOFF_SRC)/gatesim/,$(HANDOFF_LOGS)) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_VIEWS)) $(HANDOFF_LOGS) > SHA256SUMS
 	cat $(HANDOFF_DIR)/SHA256SUMS
@@ -49,17 +44,10 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_VIEWS)
 
 # ======================================================================
-# ECO database and its extracted parasitics
+# Final database, its layout and its extracted parasitics
 # ======================================================================
 
-$(addprefix $(HANDOFF_SRC)/lomf_,$(addsuffix .spef,$(HANDOFF_CORNERS))): $(HANDOFF_DB)
-	test -f $@
-
-# The GDS rule of backend.mk applies only inside the ECO's folder
-$(LOMF_DIR)/lomf.gds: $(LOMF_DIR)/lomf.def
-	$(MAKE) eco-lomf-gds
-
-$(HANDOFF_DIR)/mayfly_tsi.gds: $(HANDOFF_SRC)/lomf.gds
+$(HANDOFF_DIR)/mayfly_tsi.gds: $(HANDOFF_SRC)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -67,7 +55,7 @@ $(HANDOFF_DIR)/mayfly_tsi.odb: $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/mayfly_tsi.def: $(HANDOFF_SRC)/lomf.def
+$(HANDOFF_DIR)/mayfly_tsi.def: $(HANDOFF_SRC)/$(HANDOFF_STAGE).def
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -80,7 +68,7 @@ VIEW_INPUTS  = $(HANDOFF_DB) flow/views.tcl flow/handoff.mk $(wildcard constrain
 
 # One session for each corner; the typical one also writes the abstract,
 # the netlist and the functional constraints
-$(HANDOFF_DIR)/mayfly_tsi_%.lib: $(HANDOFF_SRC)/lomf_%.spef $(VIEW_INPUTS)
+$(HANDOFF_DIR)/mayfly_tsi_%.lib: $(HANDOFF_SRC)/$(HANDOFF_STAGE)_%.spef $(VIEW_INPUTS)
 	mkdir -p $(HANDOFF_SRC)/logs
 	VIEW_CORNER=$* VIEW_SPEF=$< $(VIEW_SESSION) > $(HANDOFF_SRC)/logs/handoff_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_SRC)/logs/handoff_$*.log; exit 1; }
@@ -101,12 +89,10 @@ $(HANDOFF_DIR)/mayfly_tsi_shift.sdc $(HANDOFF_DIR)/mayfly_tsi_mbist.sdc: $(HANDO
 # Pinout
 # ======================================================================
 
-$(HANDOFF_DIR)/pinout.rst: $(HANDOFF_SRC)/lomf.def scripts/gen_pinout.py
+$(HANDOFF_DIR)/pinout.rst: $(HANDOFF_SRC)/$(HANDOFF_STAGE).def scripts/gen_pinout.py
 	mkdir -p $(@D)
 	python3 scripts/gen_pinout.py $< $(PINOUT_LEFS) --output $@
 
 # The document is committed, so it is written again only on request
-pinout: $(HANDOFF_SRC)/lomf.def scripts/gen_pinout.py
+pinout: $(HANDOFF_SRC)/$(HANDOFF_STAGE).def scripts/gen_pinout.py
 	python3 scripts/gen_pinout.py $< $(PINOUT_LEFS) --output $(PINOUT_DOC)
-
-endif

@@ -5,6 +5,7 @@
 module egr_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fifo_write,
   input  logic [10:0] fifo_data,
   output logic        fifo_ready,

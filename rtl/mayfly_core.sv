@@ -144,6 +144,7 @@ module mayfly_core (
   sts_ptr u_sts_ptr (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .cfg_tu12       (cfg_tu12),
     .ing_valid      (ing_valid),
     .ing_pop        (ing_pop),
@@ -338,6 +339,7 @@ module mayfly_core (
   tsi_ctl u_tsi_ctl (
     .clk            (clk),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .cfg_tu12       (cfg_tu12),
     .mem_busy       (mem_busy),
     .ds0_valid      (ds0_valid),
@@ -421,6 +423,7 @@ module mayfly_core (
   egr_if u_egr_if (
     .clk          (clk),
     .rst_n        (rst_egr_core_n),
+    .scan_en      (scan_en),
     .fifo_write   (egr_fifo_write),
     .fifo_data    (egr_fifo_data),
     .fifo_ready   (egr_fifo_ready),
@@ -468,6 +471,7 @@ module mayfly_core (
   regs u_regs (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .host_req            (host_req),
     .host_we             (host_we),
     .host_addr           (host_addr),

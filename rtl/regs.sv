@@ -8,6 +8,7 @@ module regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        host_req,
   input  logic        host_we,
@@ -215,6 +216,10 @@ module regs #(
   logic [4:0] alarm_state;
   logic [4:0] alarm_prev;
   logic [4:0] alarm_rise;
+  logic       lomf_level;
+  logic       lomf_next;
+
+  assign lomf_level = |(trib_lomf & in_use);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +230,7 @@ module regs #(
       alarm_state[1] <= (|path_lop) | (|(trib_lop & in_use));
       alarm_state[2] <= (|path_ais) | (|(trib_ais & in_use));
       alarm_state[3] <= |(trib_lof & in_use);
-      alarm_state[4] <= |(trib_lomf & in_use);
+      alarm_state[4] <= lomf_next;
       alarm_prev     <= alarm_state;
     end
   end
@@ -316,6 +321,15 @@ module regs #(
       returned_valid <= ~mem_busy & read_counter;
     end
   end
+
+  // LOMF held until read, and the alarm present in the strobe cycle wins.
+  // A read served while the memories are busy returns 0xFFFF and clears
+  // nothing. Bit 7 of ALARM reads 0, so a set bit 7 in the held read data
+  // marks such a read.
+  logic lomf_clear;
+
+  assign lomf_clear = done_alarm & returned[4] & ~host_rdata[7];
+  assign lomf_next  = lomf_level | (alarm_state[4] & ~lomf_clear);
 
   // ALARM event bits 5 and 6
   always_ff @(posedge clk or negedge rst_n) begin

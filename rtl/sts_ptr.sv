@@ -5,6 +5,7 @@
 module sts_ptr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_tu12,
 
   input  logic        ing_valid,

@@ -5,6 +5,7 @@
 module tsi_ctl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_tu12,
   input  logic             mem_busy,
 

@@ -10,16 +10,42 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Routed layout after the ECO](doc/layout_routed.png)
+![Routed layout of release 1.0](doc/layout_routed.png)
 
-The picture is the merged layout of the chip as handed off, the frozen
+The picture is the merged layout of release 1.0 as handed off, the frozen
 layout with the metal-only alarm ECO, without fill, from run C01 at commit
-76eb01c, made by `make layout-image FLOW_BUILD_DIR=build/eco_lomf
-GDS_SOURCE=lomf`.
+76eb01c.
 
-## Status
+## Releases
 
-Both levels are signed off from one build. Run C01 built the frozen
+Release 1.0 is the signed-off release. Release 1.1, the same chip with
+its rarely loaded registers behind clock gates (plan section 13), is open.
+The table gives each release with its commit and verdicts.
+
+| Release | Commit | Whole sign-off | Release bars | Workload power, typical |
+|---|---|---|---|---|
+| 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
+| 1.1, clock gating | open | not run | not run | not measured |
+
+Release 1.0 is rebuilt from its commit with
+
+    git checkout b328167 && make signoff
+
+in a clean checkout, which builds the frozen layout, the alarm ECO on
+it, both sign-offs and the hand-off views. The ECO flow after freeze,
+its sign-off configuration and the patch apply to 1.0's frozen database
+alone, so they are kept only at that commit (`flow/eco_lomf.mk`,
+`flow/eco_lomf.tcl`, `signoff/mayfly_tsi_lomf.toml`, `eco/`).
+
+In the main line the sticky loss-of-multiframe alarm is part of the RTL,
+the specification, the interface description and the bench, which runs
+`lomf_sticky` as its eighth run; all eight runs pass. Clock gating,
+its equivalence check against 1.0 and 1.1's layout are not yet landed,
+and nothing of 1.1 is signed off.
+
+## Release 1.0 status
+
+Both levels of release 1.0 are signed off from one build. Run C01 built the frozen
 layout from synthesis in an empty build folder and the alarm ECO on it,
 ran every project check, and ran both whole sign-offs with `--record` and
 then with the release bars:
@@ -76,72 +102,44 @@ Figures below are from run C01, at commit 76eb01c, unless noted.
 ## Release 1.0
 
 Release 1.0 is the chip as handed off, the frozen layout with the alarm
-ECO, from run C01 (`runs/c01_clean_signoff.rst`). Both levels pass their
-whole sign-off and the release bars, and `signoff/pending` is empty. Its
-hand-off views were built by `make handoff` from the ECO's database, as
-the last step of `make signoff` (18 files with their SHA-256 sums, the
-pinout equal to the layout's, scan shift and MBIST passing on the ECO's
-netlist). The earlier release run, V10 (`runs/v10_release.rst`),
-failed on the ECO's open net and is kept as run. No tag marks the
-release.
+ECO, from run C01 (`runs/c01_clean_signoff.rst`), at commit b328167. Both
+levels pass their whole sign-off and the release bars. Its hand-off views
+were built by `make handoff` from the ECO's database, as the last step of
+`make signoff` (18 files with their SHA-256 sums, the pinout equal to the
+layout's, scan shift and MBIST passing on the ECO's netlist). The earlier
+release run, V10 (`runs/v10_release.rst`), failed on the ECO's open net
+and is kept as run. No tag marks the release.
 
-## RTL freeze
-
-The RTL is frozen at commit 6d2c111. The core is sized from that RTL for
-53% utilization after global placement, 1,472 um square, and the die is
-2,192 um square, 4,804,864 um2 (specification section 11; core sizing in
-commit 2c5cf62). A later RTL or synthesis change needs a reason from a
-report, a review row or a failing test. One was made: synthesis keeps each
-SRAM's address and control registers its own, since the merged address
-register of the data memories broke an SRAM pin's slew limit in run B08.
-It adds 90 flops and keeps the outline (specification section 11). The
-sticky loss-of-multiframe alarm that follows freeze is a metal-only ECO,
-with its RTL and bench change kept as a patch in `eco/`.
-
-## ECO after freeze
-
-The loss-of-multiframe alarm is held until read by a metal-only ECO on
-the frozen layout. The RTL, bench and document change is the patch
-`eco/lomf_sticky.patch`, which make applies to a copy under
-`build/eco_lomf`. The bit clears on the read-complete strobe of an ALARM
-read that returned it set, a present alarm wins over the clear, and a read
-served while the memories are busy clears nothing. `flow/eco_lomf.tcl`
-rewires one NAND, one multiplexer, one AOI and one inverter of the spare
-groups, takes the alarm flop's buffered copy so that the pad's net keeps
-its frozen wire, routes the changed nets on Metal2 to Metal4 so that no
-long Metal4 run reaches its driver only through Metal5 (the antenna rule,
-with no diode to add), and stops if any cell was added, moved or resized,
-an antenna is left, or a changed net is extracted in parts
-(`flow/whole_nets.tcl`, seen to fail on run E02's open net).
-`scripts/check_base_xor.py` compares every layer below Metal1 of the ECO's
-GDS with the frozen GDS. The ECO has its own sign-off configuration,
-`signoff/mayfly_tsi_lomf.toml`, with the same limits, a `[frozen]` table
-and goals of zero cells added, removed, resized or moved.
+The RTL of 1.0 was frozen at commit 6d2c111. The core is sized from that
+RTL for 53% utilization after global placement, 1,472 um square, and the
+die is 2,192 um square, 4,804,864 um2 (specification section 11). The
+sticky loss-of-multiframe alarm that followed freeze was a metal-only ECO
+of four spare gates on the frozen layout (runs E03 and C01).
 
 ## Hand-off
 
-`make handoff` (or `make views`) builds the hand-off of the post-ECO
-layout from the ECO's database and writes it to `build/eco_lomf/views/`.
-Each timing view comes from an OpenROAD session of its own. The target
-then runs the scan shift and MBIST simulations on the ECO's netlist,
-checks that the committed pinout equals the layout's, and lists every
-file with its SHA-256 sum in `SHA256SUMS`. The views are generated and
-none is committed. The integration notes for board and test engineers
-are in `doc/integration.rst`.
+`make handoff` (or `make views`) builds the hand-off of the final layout
+from its database and writes it to `build/mayfly_tsi/views/`. Each timing
+view comes from an OpenROAD session of its own. The target then runs the
+scan shift and MBIST simulations on the final netlist, checks that the
+committed pinout equals the layout's, and lists every file with its
+SHA-256 sum in `SHA256SUMS`. The views are generated and none is
+committed. The integration notes for board and test engineers are in
+`doc/integration.rst`.
 
-| Item | Target | File under `build/` |
+| Item | Target | File under `build/mayfly_tsi/` |
 |---|---|---|
-| Merged GDS with pad ring, seal ring and fill | `make eco-lomf`, copied by `make handoff` | `eco_lomf/lomf.gds`, `eco_lomf/views/mayfly_tsi.gds` |
-| ECO database and DEF | `make eco-lomf`, copied by `make handoff` | `eco_lomf/lomf.odb`, `eco_lomf/lomf.def`, `eco_lomf/views/mayfly_tsi.odb`, `.def` |
-| Abstract LEF | `make handoff` | `eco_lomf/views/mayfly_tsi.lef` |
-| Liberty, slow, typical, fast | `make handoff` | `eco_lomf/views/mayfly_tsi_{slow,typ,fast}.lib` |
-| Scan-inserted netlist | `make handoff` | `eco_lomf/views/mayfly_tsi.v` |
-| SPEF per corner | `make eco-lomf` extracts, `make handoff` copies | `eco_lomf/views/mayfly_tsi_{slow,typ,fast}.spef` |
-| SDC per mode | `make handoff` | `eco_lomf/views/mayfly_tsi_{func,shift,mbist}.sdc` |
-| Pinout | `make pinout` writes `doc/pinout.rst`; `make handoff` fails if the layout differs from it | `eco_lomf/views/pinout.rst` |
-| Scan shift simulation, all 8 chains | `make handoff` | `eco_lomf/gatesim/scan_shift.log`, copied to `eco_lomf/views/` |
-| MBIST simulation, all 14 macros, clean and with a stuck bit | `make handoff` | `eco_lomf/gatesim/mbist.log`, `mbist_stuck.log`, copied to `eco_lomf/views/` |
-| File list with checksums | `make handoff` | `eco_lomf/views/SHA256SUMS` |
+| Merged GDS with pad ring, seal ring and fill | `make gds`, copied by `make handoff` | `eco.gds`, `views/mayfly_tsi.gds` |
+| Final database and DEF | `make gds`, copied by `make handoff` | `eco.odb`, `eco.def`, `views/mayfly_tsi.odb`, `.def` |
+| Abstract LEF | `make handoff` | `views/mayfly_tsi.lef` |
+| Liberty, slow, typical, fast | `make handoff` | `views/mayfly_tsi_{slow,typ,fast}.lib` |
+| Scan-inserted netlist | `make handoff` | `views/mayfly_tsi.v` |
+| SPEF per corner | `make gds` extracts, `make handoff` copies | `views/mayfly_tsi_{slow,typ,fast}.spef` |
+| SDC per mode | `make handoff` | `views/mayfly_tsi_{func,shift,mbist}.sdc` |
+| Pinout | `make pinout` writes `doc/pinout.rst`; `make handoff` fails if the layout differs from it | `views/pinout.rst` |
+| Scan shift simulation, all 8 chains | `make handoff` | `gatesim/scan_shift.log`, copied to `views/` |
+| MBIST simulation, all 14 macros, clean and with a stuck bit | `make handoff` | `gatesim/mbist.log`, `mbist_stuck.log`, copied to `views/` |
+| File list with checksums | `make handoff` | `views/SHA256SUMS` |
 
 ## Documents
 
@@ -176,10 +174,8 @@ repository.
 | `make gds` | clock tree, shift hold repair, SRAM input slew, routing, fill, the three repair ECO rounds and the merged GDS |
 | `make check-backend` | utilization, decap, clock skew, insertion delay and SRAM clock lead on the repaired layout |
 | `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
-| `make eco-lomf` | the sticky loss-of-multiframe alarm: patched copy, its synthesis, the metal-only ECO on the frozen database, its GDS and the base-layer XOR |
-| `make eco-lomf-bench` | the bench of the patched copy, with the run `lomf_sticky` |
-| `make handoff` | the hand-off views of the post-ECO layout, with its scan and MBIST simulations |
-| `make signoff` | everything from a clean checkout: both levels, the project's own checks, both whole sign-offs with their record, the release bars when nothing is pending, and the hand-off |
+| `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
+| `make signoff` | everything from a clean checkout: the layout, the project's own checks, the whole sign-off with its record, the release bars when nothing is pending, and the hand-off |
 
 ## Continuous integration
 
@@ -187,8 +183,7 @@ CI runs `.ci/run`, which checks that the tools are installed and calls
 the test command `make ci-checks`. The target starts two sign-off runs in
 the background, one for lock, design, bench and coverage on 2 jobs and one
 for the mutants on 11 jobs, since a single run builds its benches one
-after another. Beside them it synthesizes the design, checks the
-read-complete strobe in the netlist, runs the flow through detailed
+after another. Beside them it synthesizes the design, runs the flow through detailed
 placement on 2 threads, and then holds the placed database to the
 floorplan and scan targets and runs the early sign-off on it. Every part
 runs to its end, and the target fails when any part fails. Scan stitching
