@@ -279,6 +279,12 @@ reason = "In test mode every reset synchronizer is bypassed, so rst_n reaches ea
 [power]
 workload = "test=workload +bulk_spi_ns=100"
 
+# Release 1.1 gates its rarely loaded registers: the workload at the
+# typical corner must take at least 25% less than release 1.0's 48.6 mW
+[[goal]]
+figure = "power_mw"
+max    = 36.4
+
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
