@@ -60,7 +60,9 @@ $(FLOW_BUILD_DIR)/final.def $(FLOW_BUILD_DIR)/final.v: $(FLOW_BUILD_DIR)/final.o
 KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS  = $(KIT_KLAYOUT)/tech/scripts
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+# The kit's PCell library writes and deletes a fixed file under TMPDIR, so
+# two builds on one machine each get a folder of their own
+KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) TMPDIR=$(abspath $(FLOW_BUILD_DIR))/tmp
 
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
            $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(IO_DIR)/lef/sg13g2_io.lef \
@@ -71,11 +73,15 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_D
 # Die side in um from the DEF's DIEAREA
 die_side = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(1))
 
-$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_fill.py
-	mkdir -p $(FLOW_BUILD_DIR)/logs
+# The kit's scripts write the time into every GDS they stream, so their
+# outputs pass through gds_dates.py, which zeroes those dates alone
+$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_fill.py \
+                                     flow/gds_dates.py
+	mkdir -p $(FLOW_BUILD_DIR)/logs $(FLOW_BUILD_DIR)/tmp
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(call die_side,$<) -rd height=$(call die_side,$<) \
 	  -rd output=$(abspath $(FLOW_BUILD_DIR)/sealring.gds) > $(FLOW_BUILD_DIR)/logs/gds_seal.log 2>&1
+	python3 flow/gds_dates.py $(FLOW_BUILD_DIR)/sealring.gds $(FLOW_BUILD_DIR)/sealring.gds
 	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_merge.time \
 	  klayout -zz -r flow/gds_merge.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
@@ -86,8 +92,9 @@ $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gd
 	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds -rd top=$(DESIGN_NAME) > $(FLOW_BUILD_DIR)/logs/gds_fill.log 2>&1
 	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_metal_fill.time \
 	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$(abspath $@) \
+	  -rd output_file=$(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_metal.gds) \
 	  $(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds) > $(FLOW_BUILD_DIR)/logs/gds_metal_fill.log 2>&1
+	python3 flow/gds_dates.py $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_metal.gds $@
 
 # Small picture of the routed layout for the documents
 layout-image: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds flow/gds_image.py

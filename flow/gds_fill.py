@@ -179,5 +179,7 @@ for name, drawn, pin, filler, vertical in (("metal2", (10, 0), (10, 2), (10, 22)
     ]
     print(f"[INFO] {name} fill area {mm2(metal_area):.3f} mm2: {fill_passes(metal_area, metal_tiles, fit_later=True)}")
 
-layout.write(out_file)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"[INFO] wrote {out_file} in {time.time() - start:.0f} s")

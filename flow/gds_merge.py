@@ -55,6 +55,9 @@ seal_copy = merged.create_cell(seal_top.name)
 seal_copy.copy_tree(seal_top)
 merged_top.insert(pya.CellInstArray(seal_copy.cell_index(), pya.Trans()))
 
-merged.write(out_file)
+# No write dates, so that the stream repeats
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out_file, options)
 print(f"[INFO] wrote {out_file}, {merged.cells()} cells, {errors} without layout")
 sys.exit(1 if errors else 0)

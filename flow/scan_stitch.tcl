@@ -294,7 +294,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Chain end on A1 of the test-mode output mux, in place of its tie
   set mux [$block findInst "g_scan_mux\\\[$chain\\\].u_scan_mux"]
   set a1  [$mux findITerm A1]
-  lappend old_ends [$a1 getNet]
+  lappend old_ends [[$a1 getNet] getName]
   $a1 disconnect
   $a1 connect $net
 
@@ -304,8 +304,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts [format "Chain %d: %4d flops, %d lockup latches" $chain $count $locked]
 }
 
-# Tie cells left without loads
-foreach net [lsort -unique $old_ends] {
+# Tie cells left without loads. They go in order of net name, since a
+# sort of the net handles follows their memory addresses, and the order
+# of removal sets the ids that the cells of later stages take again.
+foreach name [lsort -unique $old_ends] {
+  set net [$block findNet $name]
   if { [llength [$net getITerms]] == 1 } {
     set tie [[lindex [$net getITerms] 0] getInst]
     puts "Removing [$tie getName] on [$net getName]"
