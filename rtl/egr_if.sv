@@ -94,14 +94,38 @@ module egr_if (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= 11'd0;
+  // Every clock gate is open while the core is in reset. The flops need no
+  // clock to reset, but a simulation in which rst_n starts low and never
+  // falls resets them only on a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  // Entries, one clock gate each
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_load[i] = (accept & (write_pointer[4:0] == 5'(i))) | in_reset;
+
+    clock_gate u_gate_entry (
+      .clk     (clk),
+      .en      (entry_load[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clock[i])
+    );
+
+    logic [10:0] entry_q;
+
+    always_ff @(posedge entry_clock[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= 11'd0;
+      end else begin
+        entry_q <= fifo_data;
       end
-    end else if (accept) begin
-      entry[write_pointer[4:0]] <= fifo_data;
     end
+
+    assign entry[i] = entry_q;
   end
 
   // ====================================================================

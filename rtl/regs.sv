@@ -118,6 +118,7 @@ module regs #(
   logic write_idle;
   logic write_event;
   logic write_enable;
+  logic in_reset;
 
   assign write_control = write_served & (host_addr == ADDR_CONTROL);
   assign write_reset   = write_served & (host_addr == ADDR_RESET);
@@ -125,11 +126,18 @@ module regs #(
   assign write_event   = write_served & (host_addr == ADDR_ALARM_EVENT);
   assign write_enable  = write_served & (host_addr == ADDR_IRQ_ENABLE);
 
+  // Every clock gate is open while the core is in reset. The flops need no
+  // clock to reset, but a simulation in which rst_n starts low and never
+  // falls resets them only on a clock edge.
+  assign in_reset = ~rst_n;
+
   // ====================================================================
   // Configuration
   // ====================================================================
 
   logic [11:0] idle_code;
+  logic        idle_load;
+  logic        idle_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,17 +145,23 @@ module regs #(
       cfg_ds1_esf <= 1'b0;
       cfg_e1_crc4 <= 1'b0;
       cfg_e1_cas  <= 1'b0;
-      idle_code   <= IDLE_CODE_RESET;
+    end else if (write_control) begin
+      cfg_tu12    <= host_wdata[0];
+      cfg_ds1_esf <= host_wdata[1];
+      cfg_e1_crc4 <= host_wdata[2];
+      cfg_e1_cas  <= host_wdata[3];
+    end
+  end
+
+  assign idle_load = write_idle | in_reset;
+
+  clock_gate u_gate_idle (.clk(clk), .en(idle_load), .test_en(scan_en), .gclk(idle_clk));
+
+  always_ff @(posedge idle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_code <= IDLE_CODE_RESET;
     end else begin
-      if (write_control) begin
-        cfg_tu12    <= host_wdata[0];
-        cfg_ds1_esf <= host_wdata[1];
-        cfg_e1_crc4 <= host_wdata[2];
-        cfg_e1_cas  <= host_wdata[3];
-      end
-      if (write_idle) begin
-        idle_code   <= host_wdata[11:0];
-      end
+      idle_code <= host_wdata[11:0];
     end
   end
 
@@ -173,31 +187,85 @@ module regs #(
   // Tributary status
   // ====================================================================
 
+  // Groups of eight tributaries, the last one taking the remainder, so
+  // that every gate has at least 8 flops
+  localparam int GROUP_TRIBS = 8;
+  localparam int GROUPS      = TRIBS / GROUP_TRIBS;
+
   logic [TRIBS-1:0] trib_lop;
   logic [TRIBS-1:0] trib_ais;
   logic [TRIBS-1:0] trib_lof;
   logic [TRIBS-1:0] trib_lomf;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trib_lop  <= '0;
-      trib_ais  <= '0;
-      trib_lof  <= '0;
-      trib_lomf <= '0;
-    end else begin
-      for (int t = 0; t < TRIBS; t++) begin
-        if (vt_valid && (vt_trib == 7'(t))) begin
-          trib_lop[t] <= vt_lop;
-          trib_ais[t] <= vt_ais;
-        end
-        if (frm_status_valid && (frm_status_trib == 7'(t))) begin
-          trib_lof[t] <= frm_lof;
-        end
-        if (sig_status_valid && (sig_status_trib == 7'(t))) begin
-          trib_lomf[t] <= sig_lomf;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_trib_group
+    localparam int FIRST = g * GROUP_TRIBS;
+    localparam int LAST  = (g == GROUPS - 1) ? TRIBS - 1 : FIRST + GROUP_TRIBS - 1;
+
+    logic             vt_load;
+    logic             frm_load;
+    logic             sig_load;
+    logic             vt_clk;
+    logic             frm_clk;
+    logic             sig_clk;
+    logic [LAST:FIRST] lop;
+    logic [LAST:FIRST] ais;
+    logic [LAST:FIRST] lof;
+    logic [LAST:FIRST] lomf;
+
+    function automatic logic in_group(input logic [6:0] trib);
+      return (int'(trib) >= FIRST) && (int'(trib) <= LAST);
+    endfunction
+
+    assign vt_load  = (vt_valid & in_group(vt_trib)) | in_reset;
+    assign frm_load = (frm_status_valid & in_group(frm_status_trib)) | in_reset;
+    assign sig_load = (sig_status_valid & in_group(sig_status_trib)) | in_reset;
+
+    clock_gate u_gate_vt (.clk(clk), .en(vt_load), .test_en(scan_en), .gclk(vt_clk));
+    clock_gate u_gate_frm (.clk(clk), .en(frm_load), .test_en(scan_en), .gclk(frm_clk));
+    clock_gate u_gate_sig (.clk(clk), .en(sig_load), .test_en(scan_en), .gclk(sig_clk));
+
+    always_ff @(posedge vt_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lop <= '0;
+        ais <= '0;
+      end else begin
+        for (int t = FIRST; t <= LAST; t++) begin
+          if (vt_valid && (vt_trib == 7'(t))) begin
+            lop[t] <= vt_lop;
+            ais[t] <= vt_ais;
+          end
         end
       end
     end
+
+    always_ff @(posedge frm_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lof <= '0;
+      end else begin
+        for (int t = FIRST; t <= LAST; t++) begin
+          if (frm_status_valid && (frm_status_trib == 7'(t))) begin
+            lof[t] <= frm_lof;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge sig_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lomf <= '0;
+      end else begin
+        for (int t = FIRST; t <= LAST; t++) begin
+          if (sig_status_valid && (sig_status_trib == 7'(t))) begin
+            lomf[t] <= sig_lomf;
+          end
+        end
+      end
+    end
+
+    assign trib_lop[LAST:FIRST]  = lop;
+    assign trib_ais[LAST:FIRST]  = ais;
+    assign trib_lof[LAST:FIRST]  = lof;
+    assign trib_lomf[LAST:FIRST] = lomf;
   end
 
   // Tributaries in use
@@ -284,6 +352,8 @@ module regs #(
   logic        done_pointer;
   logic        read_alarm;
   logic        read_counter;
+  logic        read_capture;
+  logic        capture_clk;
   logic [15:0] read_value;
   logic [15:0] returned;
   logic        returned_valid;
@@ -312,11 +382,15 @@ module regs #(
                         (host_addr == ADDR_CRC_COUNT) |
                         (host_addr == ADDR_POINTER_COUNT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign read_capture = (start & ~host_we) | in_reset;
+
+  clock_gate u_gate_capture (.clk(clk), .en(read_capture), .test_en(scan_en), .gclk(capture_clk));
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       returned       <= '0;
       returned_valid <= 1'b0;
-    end else if (start & ~host_we) begin
+    end else begin
       returned       <= read_value;
       returned_valid <= ~mem_busy & read_counter;
     end
@@ -356,14 +430,17 @@ module regs #(
   // Counters
   logic [15:0] parity_count;
   logic [15:0] crc_count;
-  logic [15:0] pointer_count;
   logic        parity_event;
   logic        crc_event;
-  logic [1:0]  pointer_events;
+  logic        parity_load;
+  logic        crc_load;
+  logic        parity_clk;
+  logic        crc_clk;
 
-  assign parity_event   = ing_parity_error;
-  assign crc_event      = frm_status_valid & frm_crc_error;
-  assign pointer_events = {1'b0, path_ptr_event} + {1'b0, vt_valid & vt_ptr_event};
+  assign parity_event = ing_parity_error;
+  assign crc_event    = frm_status_valid & frm_crc_error;
+  assign parity_load  = done_parity | parity_event | in_reset;
+  assign crc_load     = done_crc | crc_event | in_reset;
 
   function automatic logic [15:0] count_next(
     input logic [15:0] count,
@@ -378,15 +455,62 @@ module regs #(
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  clock_gate u_gate_parity (.clk(clk), .en(parity_load), .test_en(scan_en), .gclk(parity_clk));
+  clock_gate u_gate_crc (.clk(clk), .en(crc_load), .test_en(scan_en), .gclk(crc_clk));
+
+  always_ff @(posedge parity_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_count <= '0;
+    end else begin
+      parity_count <= count_next(parity_count, done_parity, returned, {1'b0, parity_event});
+    end
+  end
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc_count <= '0;
+    end else begin
+      crc_count <= count_next(crc_count, done_crc, returned, {1'b0, crc_event});
+    end
+  end
+
+  // The pointer events come from the far side of the core, so they are
+  // registered here and added to the stored count on the way out. The count
+  // read or cleared in each cycle is still that of a counter taking the
+  // events at once, because a saturating sum taken in two steps equals the
+  // one taken in one.
+  logic [1:0]  pointer_pending;
+  logic [15:0] pointer_stored;
+  logic [16:0] pointer_sum;
+  logic        pointer_full;
+  logic [15:0] pointer_count;
+  logic [15:0] pointer_left;
+  logic        pointer_load;
+  logic        pointer_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parity_count  <= '0;
-      crc_count     <= '0;
-      pointer_count <= '0;
+      pointer_pending <= '0;
     end else begin
-      parity_count  <= count_next(parity_count, done_parity, returned, {1'b0, parity_event});
-      crc_count     <= count_next(crc_count, done_crc, returned, {1'b0, crc_event});
-      pointer_count <= count_next(pointer_count, done_pointer, returned, pointer_events);
+      pointer_pending <= {1'b0, path_ptr_event} + {1'b0, vt_valid & vt_ptr_event};
+    end
+  end
+
+  assign pointer_sum   = {1'b0, pointer_stored} + {15'b0, pointer_pending};
+  assign pointer_full  = pointer_sum[16];
+  assign pointer_count = pointer_full ? 16'hFFFF : pointer_sum[15:0];
+
+  // What a clear leaves, taken beside the sum rather than after it
+  assign pointer_left  = pointer_full ? ~returned : (pointer_stored - returned + 16'(pointer_pending));
+  assign pointer_load  = done_pointer | (pointer_pending != 2'd0) | in_reset;
+
+  clock_gate u_gate_pointer (.clk(clk), .en(pointer_load), .test_en(scan_en), .gclk(pointer_clk));
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer_stored <= '0;
+    end else begin
+      pointer_stored <= done_pointer ? pointer_left : pointer_count;
     end
   end
 
@@ -435,25 +559,37 @@ module regs #(
   assign cm_host_addr  = host_addr[10:0];
   assign cm_host_wdata = {3'b0, host_wdata[12:0]};
 
+  // Every acknowledge loads the read data
+  logic answer;
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign answer     = (cm_host_req & cm_host_ack) | (start & ~(served & is_connection));
+  assign rdata_load = answer | in_reset;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cm_host_req <= 1'b0;
       host_ack    <= 1'b0;
-      host_rdata  <= '0;
     end else begin
-      host_ack <= 1'b0;
-      if (cm_host_req) begin
-        if (cm_host_ack) begin
-          cm_host_req <= 1'b0;
-          host_ack    <= 1'b1;
-          host_rdata  <= cm_host_rdata;
-        end
+      host_ack <= answer;
+      if (cm_host_req & cm_host_ack) begin
+        cm_host_req <= 1'b0;
       end else if (served & is_connection) begin
         cm_host_req <= 1'b1;
-      end else if (start) begin
-        host_ack    <= 1'b1;
-        host_rdata  <= mem_busy ? BUSY_DATA : read_value;
       end
+    end
+  end
+
+  clock_gate u_gate_rdata (.clk(clk), .en(rdata_load), .test_en(scan_en), .gclk(rdata_clk));
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else if (cm_host_req) begin
+      host_rdata <= cm_host_rdata;
+    end else begin
+      host_rdata <= mem_busy ? BUSY_DATA : read_value;
     end
   end
 

@@ -64,7 +64,6 @@ module sts_ptr (
   logic [7:0] h1_byte       [PATHS];
   logic [3:0] spe_row       [PATHS];
   logic [6:0] spe_column    [PATHS];
-  logic [1:0] vphase_next   [PATHS];
   logic [1:0] vphase        [PATHS];
 
   // ====================================================================
@@ -101,6 +100,26 @@ module sts_ptr (
 
   assign pop = ing_valid & (busy == 3'd0);
 
+  // Every clock gate is open while the core is in reset. The flops need no
+  // clock to reset, but a simulation in which rst_n starts low and never
+  // falls resets them only on a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  // Head position and tributary stage, loaded only at a pop
+  logic pop_load;
+  logic pop_clock;
+
+  assign pop_load = pop | in_reset;
+
+  clock_gate u_gate_pop (
+    .clk     (clk),
+    .en      (pop_load),
+    .test_en (scan_en),
+    .gclk    (pop_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
@@ -112,20 +131,20 @@ module sts_ptr (
   end
 
   // The C1 byte is row 0, column 6, so it is always transport overhead.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pop_clock or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
       row      <= '0;
       column   <= 7'd2;
       lane     <= '0;
       envelope <= ENVELOPE_ROW_0;
-    end else if (pop & ing_c1) begin
+    end else if (ing_c1) begin
       position <= 12'd1;
       row      <= '0;
       column   <= 7'd2;
       lane     <= 2'd1;
       envelope <= ENVELOPE_ROW_0;
-    end else if (pop) begin
+    end else begin
       position <= (position == POSITION_LAST) ? '0 : position + 1'b1;
       lane     <= lane_last ? '0 : lane + 1'b1;
       if (lane_last) begin
@@ -194,21 +213,36 @@ module sts_ptr (
   // Pointer interpretation, two stages after H2
   // ====================================================================
 
+  logic        word_load;
+  logic        word_clock;
   logic        word_valid;
   logic [1:0]  word_path;
   logic [15:0] word;
 
+  assign word_load = (pop & is_h2) | in_reset;
+
+  clock_gate u_gate_word (
+    .clk     (clk),
+    .en      (word_load),
+    .test_en (scan_en),
+    .gclk    (word_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      word_path  <= '0;
-      word       <= '0;
     end else begin
       word_valid <= pop & is_h2;
-      if (pop & is_h2) begin
-        word_path <= path;
-        word      <= {h1_byte[path], ing_byte};
-      end
+    end
+  end
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word_path <= '0;
+      word      <= '0;
+    end else begin
+      word_path <= path;
+      word      <= {h1_byte[path], ing_byte};
     end
   end
 
@@ -246,9 +280,28 @@ module sts_ptr (
          | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
   endfunction
 
+  logic flag_load;
+  logic flag_clock;
+
+  assign flag_load = word_valid | in_reset;
+
+  clock_gate u_gate_flag (
+    .clk     (clk),
+    .en      (flag_load),
+    .test_en (scan_en),
+    .gclk    (flag_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_valid       <= 1'b0;
+      flag_valid <= 1'b0;
+    end else begin
+      flag_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge flag_clock or negedge rst_n) begin
+    if (!rst_n) begin
       flag_path        <= '0;
       flag_value       <= '0;
       flag_ndf_enabled <= 1'b0;
@@ -260,19 +313,16 @@ module sts_ptr (
       flag_same        <= 1'b0;
       flag_new_same    <= 1'b0;
     end else begin
-      flag_valid <= word_valid;
-      if (word_valid) begin
-        flag_path        <= word_path;
-        flag_value       <= word_value;
-        flag_ndf_enabled <= at_least_three(ndf_match_enabled);
-        flag_ndf_normal  <= at_least_three(ndf_match_normal);
-        flag_all_ones    <= (word == 16'hFFFF);
-        flag_in_range    <= (word_value <= POINTER_MAX);
-        flag_i_major     <= (i_inverted >= 3'd3);
-        flag_d_major     <= (d_inverted >= 3'd3);
-        flag_same        <= (word_diff == 10'd0);
-        flag_new_same    <= (word_value == new_pointer[word_path]) & (new_count[word_path] != 2'd0);
-      end
+      flag_path        <= word_path;
+      flag_value       <= word_value;
+      flag_ndf_enabled <= at_least_three(ndf_match_enabled);
+      flag_ndf_normal  <= at_least_three(ndf_match_normal);
+      flag_all_ones    <= (word == 16'hFFFF);
+      flag_in_range    <= (word_value <= POINTER_MAX);
+      flag_i_major     <= (i_inverted >= 3'd3);
+      flag_d_major     <= (d_inverted >= 3'd3);
+      flag_same        <= (word_diff == 10'd0);
+      flag_new_same    <= (word_value == new_pointer[word_path]) & (new_count[word_path] != 2'd0);
     end
   end
 
@@ -316,87 +366,127 @@ module sts_ptr (
   // Per-path state update
   // ====================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < PATHS; n++) begin
-        pointer[n]       <= '0;
-        new_pointer[n]   <= '0;
-        new_count[n]     <= '0;
-        invalid_count[n] <= '0;
-        ais_count[n]     <= '0;
-        state[n]         <= STATE_SEARCH;
-        lock[n]          <= LOCK_NONE;
-        justify_inc[n]   <= 1'b0;
-        justify_dec[n]   <= 1'b0;
-        h1_byte[n]       <= '0;
-        spe_row[n]       <= '0;
-        spe_column[n]    <= '0;
-        vphase_next[n]   <= '0;
-        vphase[n]        <= '0;
-      end
-    end else begin
-      for (int n = 0; n < PATHS; n++) begin
+  // One clock gate per path, open for the path's pointer word and bytes
+  logic [PATHS-1:0] path_load;
+  logic [PATHS-1:0] path_clock;
 
+  for (genvar n = 0; n < PATHS; n++) begin : g_path
+    assign path_load[n] = (flag_valid & (flag_path == 2'(n)))
+                        | (pop & (path == 2'(n)))
+                        | in_reset;
+
+    clock_gate u_gate_path (
+      .clk     (clk),
+      .en      (path_load[n]),
+      .test_en (scan_en),
+      .gclk    (path_clock[n])
+    );
+
+    logic [9:0] pointer_q;
+    logic [9:0] new_pointer_q;
+    logic [1:0] new_count_q;
+    logic [2:0] invalid_count_q;
+    logic [1:0] ais_count_q;
+    logic [1:0] state_q;
+    logic [1:0] lock_q;
+    logic       justify_inc_q;
+    logic       justify_dec_q;
+    logic [7:0] h1_byte_q;
+    logic [3:0] spe_row_q;
+    logic [6:0] spe_column_q;
+    logic [1:0] vphase_next_q;
+    logic [1:0] vphase_q;
+
+    always_ff @(posedge path_clock[n] or negedge rst_n) begin
+      if (!rst_n) begin
+        pointer_q       <= '0;
+        new_pointer_q   <= '0;
+        new_count_q     <= '0;
+        invalid_count_q <= '0;
+        ais_count_q     <= '0;
+        state_q         <= STATE_SEARCH;
+        lock_q          <= LOCK_NONE;
+        justify_inc_q   <= 1'b0;
+        justify_dec_q   <= 1'b0;
+        h1_byte_q       <= '0;
+        spe_row_q       <= '0;
+        spe_column_q    <= '0;
+        vphase_next_q   <= '0;
+        vphase_q        <= '0;
+      end else begin
         // Pointer word
         if (flag_valid & (flag_path == 2'(n))) begin
-          justify_inc[n]   <= rule_inc;
-          justify_dec[n]   <= rule_dec;
-          invalid_count[n] <= rule_invalid ? ((invalid_count[n] == 3'd7) ? 3'd7 : invalid_count[n] + 1'b1)
+          justify_inc_q   <= rule_inc;
+          justify_dec_q   <= rule_dec;
+          invalid_count_q <= rule_invalid ? ((invalid_count_q == 3'd7) ? 3'd7 : invalid_count_q + 1'b1)
+                                          : '0;
+          ais_count_q     <= flag_all_ones ? ((ais_count_q == 2'd2) ? 2'd2 : ais_count_q + 1'b1)
                                            : '0;
-          ais_count[n]     <= flag_all_ones ? ((ais_count[n] == 2'd2) ? 2'd2 : ais_count[n] + 1'b1)
-                                            : '0;
-          new_count[n]     <= (rule_new & ~rule_accept) ? (flag_new_same ? new_count[n] + 1'b1 : 2'd1)
-                                                        : '0;
+          new_count_q     <= (rule_new & ~rule_accept) ? (flag_new_same ? new_count_q + 1'b1 : 2'd1)
+                                                       : '0;
           if (rule_new) begin
-            new_pointer[n] <= flag_value;
+            new_pointer_q <= flag_value;
           end
           // A new data flag that repeats the active pointer moves nothing,
           // so the SPE lock is kept.
           if (rule_ndf | rule_accept) begin
-            pointer[n] <= flag_value;
-            state[n]   <= STATE_NORMAL;
-            if ((state[n] != STATE_NORMAL) || (flag_value != pointer[n])) begin
-              lock[n] <= LOCK_NONE;
+            pointer_q <= flag_value;
+            state_q   <= STATE_NORMAL;
+            if ((state_q != STATE_NORMAL) || (flag_value != pointer_q)) begin
+              lock_q <= LOCK_NONE;
             end
           end else if (rule_inc) begin
-            pointer[n] <= pointer_inc;
+            pointer_q <= pointer_inc;
           end else if (rule_dec) begin
-            pointer[n] <= pointer_dec;
+            pointer_q <= pointer_dec;
           end else if (rule_ais) begin
-            state[n] <= STATE_AIS;
-            lock[n]  <= LOCK_NONE;
+            state_q <= STATE_AIS;
+            lock_q  <= LOCK_NONE;
           end else if (rule_lop) begin
-            state[n] <= STATE_LOP;
-            lock[n]  <= LOCK_NONE;
+            state_q <= STATE_LOP;
+            lock_q  <= LOCK_NONE;
           end
         end
 
         // Bytes of the path
         if (pop & (path == 2'(n))) begin
           if (is_h1) begin
-            h1_byte[n] <= ing_byte;
+            h1_byte_q <= ing_byte;
           end
           if (is_spe) begin
-            spe_row[n]    <= spe_row_after;
-            spe_column[n] <= spe_column_after;
+            spe_row_q    <= spe_row_after;
+            spe_column_q <= spe_column_after;
           end
           if (spe_first) begin
-            vphase[n] <= vphase_next[n];
+            vphase_q <= vphase_next_q;
           end
           if (is_h4) begin
-            vphase_next[n] <= ing_byte[1:0];
+            vphase_next_q <= ing_byte[1:0];
           end
-          if (j1_match & (state[n] == STATE_NORMAL) & (lock[n] == LOCK_NONE)) begin
-            lock[n] <= LOCK_J1;
-          end else if (spe_first & (lock[n] == LOCK_H4)) begin
-            lock[n] <= LOCK_PHASE;
-          end else if (is_h4 & (lock[n] == LOCK_J1)) begin
-            lock[n] <= LOCK_H4;
+          if (j1_match & (state_q == STATE_NORMAL) & (lock_q == LOCK_NONE)) begin
+            lock_q <= LOCK_J1;
+          end else if (spe_first & (lock_q == LOCK_H4)) begin
+            lock_q <= LOCK_PHASE;
+          end else if (is_h4 & (lock_q == LOCK_J1)) begin
+            lock_q <= LOCK_H4;
           end
         end
-
       end
     end
+
+    assign pointer[n]       = pointer_q;
+    assign new_pointer[n]   = new_pointer_q;
+    assign new_count[n]     = new_count_q;
+    assign invalid_count[n] = invalid_count_q;
+    assign ais_count[n]     = ais_count_q;
+    assign state[n]         = state_q;
+    assign lock[n]          = lock_q;
+    assign justify_inc[n]   = justify_inc_q;
+    assign justify_dec[n]   = justify_dec_q;
+    assign h1_byte[n]       = h1_byte_q;
+    assign spe_row[n]       = spe_row_q;
+    assign spe_column[n]    = spe_column_q;
+    assign vphase[n]        = vphase_q;
   end
 
   // ====================================================================
@@ -414,7 +504,14 @@ module sts_ptr (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trib_valid    <= 1'b0;
+      trib_valid <= 1'b0;
+    end else begin
+      trib_valid <= pop & is_trib;
+    end
+  end
+
+  always_ff @(posedge pop_clock or negedge rst_n) begin
+    if (!rst_n) begin
       trib_lane     <= '0;
       trib_row      <= '0;
       trib_column   <= '0;
@@ -422,17 +519,14 @@ module sts_ptr (
       trib_position <= '0;
       trib_vphase   <= '0;
       trib_path_ok  <= 1'b0;
-    end else begin
-      trib_valid <= pop & is_trib;
-      if (pop & is_trib) begin
-        trib_lane     <= lane;
-        trib_row      <= spe_row_now;
-        trib_column   <= spe_column_now;
-        trib_byte     <= ing_byte;
-        trib_position <= position;
-        trib_vphase   <= vphase[path];
-        trib_path_ok  <= byte_path_ok;
-      end
+    end else if (is_trib) begin
+      trib_lane     <= lane;
+      trib_row      <= spe_row_now;
+      trib_column   <= spe_column_now;
+      trib_byte     <= ing_byte;
+      trib_position <= position;
+      trib_vphase   <= vphase[path];
+      trib_path_ok  <= byte_path_ok;
     end
   end
 
@@ -492,9 +586,28 @@ module sts_ptr (
     end
   end
 
+  logic slot_load;
+  logic slot_clock;
+
+  assign slot_load = trib_valid | in_reset;
+
+  clock_gate u_gate_slot (
+    .clk     (clk),
+    .en      (slot_load),
+    .test_en (scan_en),
+    .gclk    (slot_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_start    <= 1'b0;
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= trib_valid;
+    end
+  end
+
+  always_ff @(posedge slot_clock or negedge rst_n) begin
+    if (!rst_n) begin
       slot_trib     <= '0;
       slot_index    <= '0;
       slot_vphase   <= '0;
@@ -502,15 +615,12 @@ module sts_ptr (
       slot_position <= '0;
       slot_path_ok  <= 1'b0;
     end else begin
-      slot_start <= trib_valid;
-      if (trib_valid) begin
-        slot_trib     <= next_trib;
-        slot_index    <= next_index;
-        slot_vphase   <= trib_vphase;
-        slot_byte     <= trib_byte;
-        slot_position <= trib_position;
-        slot_path_ok  <= trib_path_ok;
-      end
+      slot_trib     <= next_trib;
+      slot_index    <= next_index;
+      slot_vphase   <= trib_vphase;
+      slot_byte     <= trib_byte;
+      slot_position <= trib_position;
+      slot_path_ok  <= trib_path_ok;
     end
   end
 

@@ -48,9 +48,11 @@ module tsi_ctl (
   input  logic [3:0][15:0] cm_rdata
 );
 
-  localparam int         TRIBS     = 84;
-  localparam logic [1:0] AGE_DEAD  = 2'd3;
-  localparam logic [1:0] AGE_LAST  = 2'd2;
+  localparam int         TRIBS       = 84;
+  localparam int         GROUP_TRIBS = 4;
+  localparam int         GROUPS      = TRIBS / GROUP_TRIBS;
+  localparam logic [1:0] AGE_DEAD    = 2'd3;
+  localparam logic [1:0] AGE_LAST    = 2'd2;
 
   // ====================================================================
   // Page map
@@ -63,34 +65,36 @@ module tsi_ctl (
   logic [TRIBS-1:0][6:0] flip_unit;
   logic [TRIBS-1:0]      flip_parity;
   logic [TRIBS-1:0]      trib_valid;
-  logic [TRIBS-1:0][1:0] trib_age;
 
   logic [6:0]  ingress_unit;
   logic        ingress_parity;
   logic [12:0] tick_count;
+  logic        tick;
 
   logic       accept;
   logic [6:0] position_unit;
   logic       frame_wrap;
   logic       parity_next;
-  logic       tick;
   logic       write_page;
 
   assign accept        = ds0_valid && !mem_busy;
   assign position_unit = ds0_position[11:5];
   assign frame_wrap    = position_unit < ingress_unit;
   assign parity_next   = ingress_parity ^ frame_wrap;
-  assign tick          = &tick_count;
   assign write_page    = page[ds0_trib] ^ ds0_first;
 
-  // Ingress position
+  // Ingress position and tick
+  // The tick is registered from the count one below its end, so that the
+  // age gates take it from a flop rather than from a 13-input AND.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ingress_unit   <= '0;
       ingress_parity <= 1'b0;
       tick_count     <= '0;
+      tick           <= 1'b0;
     end else begin
       tick_count <= tick_count + 1'b1;
+      tick       <= tick_count == 13'h1FFE;
       if (accept) begin
         ingress_unit   <= position_unit;
         ingress_parity <= parity_next;
@@ -98,43 +102,78 @@ module tsi_ctl (
     end
   end
 
-  // Page flips
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      page        <= '0;
-      flip_unit   <= '0;
-      flip_parity <= '0;
-    end else begin
-      for (int t = 0; t < TRIBS; t++) begin
-        if (accept && ds0_first && ds0_trib == 7'(t)) begin
-          page[t]        <= ~page[t];
-          flip_unit[t]   <= position_unit;
-          flip_parity[t] <= parity_next;
-        end
+  // Every clock gate is open while the core is in reset. The flops need no
+  // clock to reset, but a simulation in which rst_n starts low and never
+  // falls resets them only on a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  // Page flips, one gate per tributary
+  for (genvar t = 0; t < TRIBS; t++) begin : g_flip
+    logic       flip_enable;
+    logic       flip_clk;
+    logic       entry_page;
+    logic [6:0] entry_unit;
+    logic       entry_parity;
+
+    assign flip_enable = (accept && ds0_first && ds0_trib == 7'(t)) || in_reset;
+
+    clock_gate u_gate_flip (.clk(clk), .en(flip_enable), .test_en(scan_en), .gclk(flip_clk));
+
+    always_ff @(posedge flip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_page   <= 1'b0;
+        entry_unit   <= '0;
+        entry_parity <= 1'b0;
+      end else begin
+        entry_page   <= ~entry_page;
+        entry_unit   <= position_unit;
+        entry_parity <= parity_next;
       end
     end
+
+    assign page[t]        = entry_page;
+    assign flip_unit[t]   = entry_unit;
+    assign flip_parity[t] = entry_parity;
   end
 
   // A tributary is valid from the second flip after it was last bad
   // or silent, so one whole frame lies in its pages. No flip for three
-  // ticks (at least 16384 cycles) counts as silent.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trib_valid <= '0;
-      trib_age   <= {TRIBS{AGE_DEAD}};
-    end else begin
-      for (int t = 0; t < TRIBS; t++) begin
-        if (mem_busy || (accept && !ds0_trib_ok && ds0_trib == 7'(t))) begin
-          trib_valid[t] <= 1'b0;
-          trib_age[t]   <= AGE_DEAD;
-        end else if (accept && ds0_first && ds0_trib == 7'(t)) begin
-          trib_valid[t] <= trib_age[t] != AGE_DEAD;
-          trib_age[t]   <= '0;
-        end else if (tick && trib_age[t] != AGE_DEAD) begin
-          trib_valid[t] <= trib_valid[t] && trib_age[t] != AGE_LAST;
-          trib_age[t]   <= trib_age[t] + 1'b1;
+  // ticks (at least 16384 cycles) counts as silent. One gate serves four
+  // tributaries, and each keeps its own load conditions behind it.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_age
+    logic age_enable;
+    logic age_clk;
+
+    assign age_enable = mem_busy || tick || (accept && (ds0_first || !ds0_trib_ok) && ds0_trib / 7'(GROUP_TRIBS) == 7'(g))
+                        || in_reset;
+
+    clock_gate u_gate_age (.clk(clk), .en(age_enable), .test_en(scan_en), .gclk(age_clk));
+
+    for (genvar i = 0; i < GROUP_TRIBS; i++) begin : g_trib
+      localparam int T = GROUP_TRIBS * g + i;
+
+      logic       entry_valid;
+      logic [1:0] entry_age;
+
+      always_ff @(posedge age_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_valid <= 1'b0;
+          entry_age   <= AGE_DEAD;
+        end else if (mem_busy || (accept && !ds0_trib_ok && ds0_trib == 7'(T))) begin
+          entry_valid <= 1'b0;
+          entry_age   <= AGE_DEAD;
+        end else if (accept && ds0_first && ds0_trib == 7'(T)) begin
+          entry_valid <= entry_age != AGE_DEAD;
+          entry_age   <= '0;
+        end else if (tick && entry_age != AGE_DEAD) begin
+          entry_valid <= entry_valid && entry_age != AGE_LAST;
+          entry_age   <= entry_age + 1'b1;
         end
       end
+
+      assign trib_valid[T] = entry_valid;
     end
   end
 
