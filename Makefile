@@ -49,6 +49,7 @@ include flow/eco.mk
 CI_FLOW_CORES    ?= 2
 CI_FUNCTION_JOBS ?= 2
 CI_MUTANT_JOBS   ?= 11
+CI_COMPARE_JOBS  ?= 2
 CI_OUT           ?= build/signoff
 
 # Function checks beside the flow through placement with its floorplan and
@@ -61,7 +62,8 @@ ci-checks:
 	  > $(CI_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(SIGNOFF) --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_OUT)/ci-mutants \
 	  > $(CI_OUT)/ci-mutants.log 2>&1 & mutant_job=$$!; \
-	trap 'kill $$function_job $$mutant_job 2>/dev/null' INT TERM; \
+	$(MAKE) compare-1.0 COMPARE_JOBS=$(CI_COMPARE_JOBS) > $(CI_OUT)/ci-compare.log 2>&1 & compare_job=$$!; \
+	trap 'kill $$function_job $$mutant_job $$compare_job 2>/dev/null' INT TERM; \
 	failed=; \
 	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
 	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
@@ -78,6 +80,8 @@ ci-checks:
 	cat $(CI_OUT)/ci-function.log; \
 	wait $$mutant_job || failed="$$failed mutants"; \
 	cat $(CI_OUT)/ci-mutants.log; \
+	wait $$compare_job || failed="$$failed compare"; \
+	tail -n 12 $(CI_OUT)/ci-compare.log; \
 	if [ -n "$$failed" ]; then echo "ci-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "ci-checks: PASS"
 
@@ -117,6 +121,7 @@ signoff:
 	$(MAKE) -k scan-sim reset-sim SCAN_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
 	$(MAKE) -j 3 report-endpoints || status=1; \
+	$(MAKE) compare-1.0 || status=1; \
 	mkdir -p build/signoff; \
 	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo yes); \
 	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/mayfly_tsi.log 2>&1 && \
@@ -131,6 +136,9 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Lockstep comparison with release 1.0
+include scripts/compare/compare.mk
 
 # Hand-off views of the final layout
 include flow/handoff.mk
