@@ -526,7 +526,8 @@ low.
      - 1, static
      - 0
    * - ``scan_en``
-     - scan shift enable of every scan flop
+     - scan shift enable of every scan flop, and test enable of every
+       clock gate
      - 1
      - 0
    * - ``bist_start``
@@ -588,6 +589,14 @@ The chains are checked by a gate-level simulation that shifts a pattern
 through every chain of the hand-off netlist. No ATPG patterns are part of
 the hand-off.
 
+Release 1.1 clocks about 2,100 of its flops through 180 clock gates. Each
+gate's test enable is ``scan_en``, so every gate is open while shifting
+and the gated flops shift on every clock like the rest. With ``scan_en``
+low, in a capture cycle, a gate follows its functional enable, so a gated
+flop captures only when the logic that drives its enable asks for a load.
+Test pattern generation must model the gates as latch-based clock gates
+for capture.
+
 9.3 MBIST by pin
 ----------------
 
@@ -599,7 +608,9 @@ through a reset starts a run after the reset. ``bist_done`` rises 66,565 core cy
 after the synchronized start, together with ``bist_fail`` if any read
 differed, and both stay until the next start or reset. The initializer
 then runs for 512 core cycles. While the test runs, traffic is stopped as
-during initialization.
+during initialization. The MBIST controller and the initializer are not
+clock-gated, and in MBIST the other clock gates follow their functional
+enables, as in normal operation.
 
 9.4 MBIST by register
 ---------------------
