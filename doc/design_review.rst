@@ -150,3 +150,54 @@ and that test's result. A row stays open until its test exists and passes.
        strobe in the RTL, and bench run ``lomf_sticky`` clears it by the
        strobe
      - pass (run C01 for 1.0; main-line bench for 1.1)
+   * - R11-1
+     - Gating the MBIST controller stops the initializer: after ``rst_n``
+       the run flag is 0, the initializer's address never reaches 511,
+       ``init_busy`` never clears, and the chip drops every byte and reads
+       all ones.
+     - serious
+     - The MBIST controller and initializer are not gated.
+     - bench runs ``resets`` and ``idle_bist``; four-state reset
+       simulation on release 1.1's netlist
+     - bench pass (commit 4b32b6e); reset simulation on the layout's
+       netlist not yet run
+   * - R11-2
+     - A drive-1 gate cannot drive its flops within the 150 ps clock-pin
+       slew, and a buffer after each gate moves the gated registers about
+       0.26 ns later than the rest.
+     - serious
+     - Each gate drives one buffer level, at most eight flops a buffer
+       within 60 um; a gate with more than eight buffers or buffers over
+       150 um apart is cloned; the gates are fed from a tree of their own
+       that leaves the pad's net ahead of the register tree's delay cell,
+       delayed until the gated mean meets the ungated one; the clock check
+       reports gated and ungated registers apart.
+     - ``scripts/check_clocks.tcl`` after the tree and on the routed
+       layout; gating slack at slow and fast in sign-off
+     - open: after the tree the gated mean is within 0.011 ns of the
+       ungated one and no clock pin is over 150 ps at typical, but one
+       gated register is 0.311 ns from the mean at slow, against 0.30
+   * - R11-3
+     - The SRAM lead is measured against a mean of all registers that
+       gating moves, so the macros' own port registers could see 0.44 ns
+       while the check reports 0.70 ns.
+     - serious
+     - The lead is aimed and checked per macro against the mean of the
+       macro's own input and output registers, which are never gated.
+     - ``scripts/check_clocks.tcl`` (lead per macro, fails outside 0.5 to
+       0.9 ns or on a gated port register); SRAM input hold at fast in
+       sign-off
+     - after the tree 0.65 to 0.73 ns at slow; routed layout not yet run
+   * - R11-4
+     - A gated ``sts_ptr`` would freeze its slot timer and idle counter,
+       which load without bytes; the ingress would stop and loss of
+       signal would not be raised, and the bench would not notice the
+       second.
+     - serious
+     - Only per-path state and the registers that load at a pop are
+       gated; the timer, idle and C1-gap counters and loss-of-signal flag
+       are not. A lockstep comparison with release 1.0 and the alarm
+       change runs on every bench run.
+     - ``make compare-1.0`` (run K01)
+     - pass on the gated RTL; fails on a scratch gate of the idle counter
+       and of the slot timer

@@ -2,7 +2,7 @@
 # backend.mk  Clock tree, routing, finishing and GDS stages
 # ----------------------------------------------------------------------
 
-STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk
+STAMP_EXTRA_cts          = flow/route_report.tcl flow/backend.mk flow/clock_trim.tcl
 STAMP_EXTRA_cts_shift    = flow/route_report.tcl flow/backend.mk flow/hold_cells.tcl
 STAMP_EXTRA_sram_slew    = flow/backend.mk flow/eco_sizing.tcl
 STAMP_EXTRA_route_global = flow/route_report.tcl flow/backend.mk flow/eco_sizing.tcl
@@ -105,8 +105,12 @@ layout-image: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds flow/gds_image.py
 # Checks on the routed design
 # ======================================================================
 
-.PHONY: check-backend
+.PHONY: check-cts check-backend
 CHECK_FINAL ?= $(FLOW_BUILD_DIR)/$(GDS_SOURCE).odb
+
+# The clock checks on the tree before routing, from placement estimates
+check-cts: $(FLOW_BUILD_DIR)/8_cts.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_clocks.tcl
 
 check-backend: $(CHECK_FINAL) $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_slow.spef
 	CHECK_DB=$< $(OPENROAD) scripts/check_utilization.tcl

@@ -1,32 +1,125 @@
 # ----------------------------------------------------------------------
-# clock_trim.tcl  SRAM clock offset trimmed by sizing
+# clock_trim.tcl  SRAM clock lead over its own registers
 # ----------------------------------------------------------------------
 
-# Routing moves each macro's clock against the registers by up to 0.15 ns
+# Routing moves each macro's clock against its registers by up to 0.15 ns
 # either way (run B08), more than the clock-tree stage can foresee. On the
 # extracted layout, the buffers and delay cells of a macro's own clock path
-# are sized until its lead over the registers' mean lies inside the trim
-# window. Sizing adds no net, so the extracted parasitics stay valid.
+# are sized until its lead over the mean of its own input and output
+# registers lies inside the trim window. Sizing adds no net, so the
+# extracted parasitics stay valid.
 set ::clock_trim_low    0.55
 set ::clock_trim_high   0.85
 
-# Mean late arrival at the rising-edge registers of clk_core alone, at slow
-proc register_clock_mean {} {
-  set sum   0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-    set names {}
-    foreach clock [get_property $pin clocks] {
-      lappend names [get_name $clock]
+# ======================================================================
+# Clock paths and macro port registers
+# ======================================================================
+
+proc net_driver_pin {net} {
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# A pin of a cell by name, without a pattern, since names hold brackets
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] eq $name } {
+      return $pin
     }
-    if { [get_property $pin lib_pin_name] eq "A_CLK" || $names ne "clk_core" } {
+  }
+  return ""
+}
+
+# Clock gate above a clock pin, through buffers, inverters and delay cells
+proc clock_gate_above {pin} {
+  set driver [net_driver_pin [get_nets -of_objects $pin]]
+  while { $driver ne "" } {
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { $master eq "sg13g2_slgcp_1" } {
+      return $cell
+    }
+    if { ![regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      break
+    }
+    set driver [net_driver_pin [get_nets -of_objects [cell_pin $cell A]]]
+  }
+  return ""
+}
+
+# Clock pins of the flops that drive a macro's inputs and of those that
+# take its read data, through buffers and delay cells. Repair may put
+# either between a macro and its registers, never logic.
+proc sram_port_clock_pins {sram} {
+  set clock_pins {}
+  foreach pin [get_pins $sram/A_*] {
+    set name [get_property $pin lib_pin_name]
+    if { $name eq "A_CLK" || [string match A_BIST* $name] || $name eq "A_DLY" } {
       continue
     }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
+    if { [get_property $pin direction] eq "input" } {
+      set driver [net_driver_pin [get_nets -of_objects $pin]]
+      while { $driver ne "" } {
+        set cell [get_cells -of_objects $driver]
+        if { ![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]] } {
+          break
+        }
+        set driver [net_driver_pin [get_nets -of_objects [cell_pin $cell A]]]
+      }
+      if { $driver ne "" } {
+        set clock [cell_pin [get_cells -of_objects $driver] CLK]
+        if { $clock ne "" } {
+          lappend clock_pins $clock
+        }
+      }
+      continue
+    }
+    set nets [list [get_nets -of_objects $pin]]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if { [regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]] } {
+          lappend nets [get_nets -of_objects [cell_pin $cell X]]
+        } elseif { [get_property $load lib_pin_name] eq "D" } {
+          lappend clock_pins [cell_pin $cell CLK]
+        }
+      }
+    }
   }
-  set ::clock_trim_registers $count
-  return [expr {$sum / $count}]
+  set unique [dict create]
+  foreach pin $clock_pins {
+    dict set unique [get_full_name $pin] $pin
+  }
+  return [dict values $unique]
+}
+
+# Mean late arrival at a list of clock pins, which is the slow corner
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Lead of a macro's clock over the mean of its own registers, at slow.
+# The port registers are never gated, so a gate above one stops the flow.
+proc sram_clock_lead {sram} {
+  if { ![info exists ::sram_port_pins($sram)] } {
+    set pins [sram_port_clock_pins $sram]
+    if { [llength $pins] == 0 } {
+      error "$sram: no input or output register found"
+    }
+    foreach pin $pins {
+      set gate [clock_gate_above $pin]
+      if { $gate ne "" } {
+        error "$sram: port register [get_full_name $pin] is behind clock gate [get_full_name $gate]"
+      }
+    }
+    set ::sram_port_pins($sram) $pins
+  }
+  set registers [mean_late_arrival $::sram_port_pins($sram)]
+  return [expr {$registers - [get_property [get_pins $sram/A_CLK] arrival_max_rise]}]
 }
 
 # Cells of a macro's own clock path, from its clock pin up to its row buffer
@@ -77,9 +170,8 @@ proc trim_sram_clocks {} {
       continue
     }
     set sram [$inst getName]
-    set pin  [get_pins $sram/A_CLK]
     for {set step 0} {$step < 6} {incr step} {
-      set offset [expr {[register_clock_mean] - [get_property $pin arrival_max_rise]}]
+      set offset [sram_clock_lead $sram]
       if { $offset >= $::clock_trim_low && $offset <= $::clock_trim_high } {
         break
       }
@@ -92,7 +184,7 @@ proc trim_sram_clocks {} {
           continue
         }
         replace_cell [get_full_name $cell] $next
-        set trimmed [expr {[register_clock_mean] - [get_property $pin arrival_max_rise]}]
+        set trimmed [sram_clock_lead $sram]
         if { abs($trimmed - 0.70) < abs($offset - 0.70) } {
           puts [format "%-28s %.3f -> %.3f ns ahead: %s %s -> %s" $sram $offset $trimmed \
             [get_full_name $cell] $master $next]

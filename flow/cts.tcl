@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/route_report.tcl
+source flow/clock_trim.tcl
 
 # The stitched database once scan stitching exists, else the placed one
 read_db $::env(CTS_INPUT)
@@ -17,15 +18,6 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock  -layer Metal5
-
-# Mean of the late arrivals at a list of clock pins, which is the slow corner
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # Clock pins of the registers that clk_core alone reaches, the SRAMs apart
 proc core_register_pins {} {
@@ -58,6 +50,123 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off [$core_clock_net getName]: [llength $srams]"
 
+proc add_clock_buffer {name master x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net  [odb::dbNet_create $block ${name}_net]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $net setSigType CLOCK
+  if { $input ne "NULL" } {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most size items {object x y}, each no wider than span
+# (in database units, 0 for any), by halving the wider side
+proc position_groups {items size {span 0}} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if { [llength $items] == 1 || ([llength $items] <= $size && ($span == 0 || max($width, $height) <= $span)) } {
+    return [list $items]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set items  [lsort -integer -index $axis $items]
+  set groups [expr {max(2, int(ceil([llength $items] / double($size))))}]
+  set split  [expr {int(round([llength $items] * ($groups / 2) / double($groups)))}]
+  return [concat [position_groups [lrange $items 0 $split-1] $size $span] \
+                 [position_groups [lrange $items $split end] $size $span]]
+}
+
+# ======================================================================
+# Clock gates off the register tree
+# ======================================================================
+
+# sg13g2_slgcp_1 cannot drive its flops within the clock-pin slew limit,
+# so each gate drives one level of buffers, at most eight flops each
+# within 60 um, as the tree builder's leaf clusters, and stands among
+# them. A gate whose buffers are more than eight, or spread over more than
+# 150 um, is cloned, each copy on the same enables driving eight buffers
+# at most within 150 um. The kit's fanout limit of 8 holds on the gate's
+# output too, and a drive-1 gate on a longer wire arrived 0.37 ns after
+# the registers' mean at slow. The gates' clock pins leave
+# the register tree and get a tree of their own from the pad's net, ahead
+# of the register tree's delay cell, which brings the gated flops in line
+# with the rest.
+set gates      {}
+set gate_index 0
+set gate_master [$db findMaster sg13g2_slgcp_1]
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] ne $gate_master || [[$inst findITerm CLK] getNet] ne $core_clock_net } {
+    continue
+  }
+  [$inst findITerm CLK] disconnect
+
+  set gated_net [[$inst findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[center [$iterm getInst]]]
+    }
+  }
+  set groups {}
+  foreach group [position_groups $loads 8 [expr {round(60.0 * $dbu)}]] {
+    set group_x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set group_y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+    lappend groups [list $group $group_x $group_y]
+  }
+  set clusters [position_groups $groups 8 [expr {round(150.0 * $dbu)}]]
+  set copies   [llength $clusters]
+  set group_index 0
+  for {set copy 0} {$copy < $copies} {incr copy} {
+    if { $copy == 0 } {
+      set gate     $inst
+      set gate_net $gated_net
+    } else {
+      set gate     [odb::dbInst_create $block $gate_master [$inst getName]_copy$copy]
+      set gate_net [odb::dbNet_create $block [$gated_net getName]_copy$copy]
+      $gate_net setSigType CLOCK
+      foreach pin {GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $gate_net
+      $gate setPlacementStatus PLACED
+    }
+    lappend gates $gate
+
+    set sum_x 0
+    set sum_y 0
+    set members [lindex $clusters $copy]
+    foreach member $members {
+      lassign $member group group_x group_y
+      set buffer [add_clock_buffer clkbuf_gate${gate_index}_$group_index sg13g2_buf_4 $group_x $group_y $gate_net]
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm X] getNet]
+      }
+      set sum_x [expr {$sum_x + $group_x}]
+      set sum_y [expr {$sum_y + $group_y}]
+      incr group_index
+    }
+    $gate setLocation [expr {round($sum_x / double([llength $members]))}] [expr {round($sum_y / double([llength $members]))}]
+  }
+  puts [format "Clock gate %-48s %3d flops on %2d buffers, %d copies" [$inst getName] [llength $loads] [llength $groups] $copies]
+  incr gate_index
+}
+puts "Clock gates off [$core_clock_net getName]: [llength $gates]"
+detailed_placement
+
 # ======================================================================
 # Register trees
 # ======================================================================
@@ -75,6 +184,7 @@ clock_tree_synthesis \
 # 0.61 ns ahead of the registers in run B04, against the planned 0.5 to
 # 0.9 ns, so the registers are moved later by about 0.3 ns at the slow
 # corner. Placed before the tree, the cell was taken for its root.
+set register_delays {}
 foreach pin [$core_clock_net getITerms] {
   if { ![$pin isInputSignal] } {
     continue
@@ -85,8 +195,52 @@ foreach pin [$core_clock_net getITerms] {
     -buffer_name clkdly_core_regs -net_name clkdly_core_regs_net]]]
   [[$register_delay findITerm X] getNet] setSigType CLOCK
   $register_delay setLocation {*}[$root getLocation]
+  lappend register_delays $register_delay
   puts "Register tree root [$root getName] behind [$register_delay getName]"
 }
+detailed_placement
+
+# ======================================================================
+# Clock gate tree
+# ======================================================================
+
+# The gates get a tree of their own from the pad's net, built here level
+# by level: groups of at most eight by position, each on a buffer at its
+# centre, up to a root beside the pad. The tree builder cannot serve it,
+# since a second run in one session stops in its characterization
+# (CTS-0065), and a first run would take the gated nets for its own.
+set pad_box   [[$block findInst u_pad_core_clk] getBBox]
+set core      [$block getCoreArea]
+set gate_root [add_clock_buffer clkbuf_gate_root sg13g2_buf_16 \
+                [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 + round(30.0 * $dbu)}] \
+                [expr {[$core yMax] - round(20.0 * $dbu)}] $core_clock_net]
+set nodes {}
+foreach gate $gates {
+  lappend nodes [list [$gate findITerm CLK] {*}[center $gate]]
+}
+set level 0
+while { [llength $nodes] > 8 } {
+  set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set next   {}
+  set index  0
+  foreach group [position_groups $nodes 8] {
+    set group_x [expr {round([::tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
+    set group_y [expr {round([::tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / double([llength $group]))}]
+    set buffer [add_clock_buffer clkbuf_gates_l${level}_$index $master $group_x $group_y NULL]
+    foreach node $group {
+      [lindex $node 0] connect [[$buffer findITerm X] getNet]
+    }
+    lappend next [list [$buffer findITerm A] $group_x $group_y]
+    incr index
+  }
+  puts "Clock gate tree level $level: [llength $next] buffers"
+  set nodes $next
+  incr level
+}
+foreach node $nodes {
+  [lindex $node 0] connect [[$gate_root findITerm X] getNet]
+}
+global_connect
 detailed_placement
 
 # The tree builder can leave a root or branch net over the kit's fanout
@@ -115,8 +269,8 @@ foreach net [$block getNets] {
     foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
       lappend pins [get_pins [lindex $load 0]]
     }
-    set buffer [$block findInst [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-      -load_pins $pins -buffer_name ${name}_split$group -net_name ${name}_split${group}_net]]]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -load_pins $pins -buffer_name ${name}_split$group -net_name ${name}_split${group}_net]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     incr split
   }
@@ -129,7 +283,58 @@ if { $split > 0 } {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set register_mean [mean_arrival [core_register_pins]]
+# Gated and ungated registers of clk_core
+proc gated_split {pins} {
+  set gated   {}
+  set ungated {}
+  foreach pin $pins {
+    if { [clock_gate_above $pin] ne "" } {
+      lappend gated $pin
+    } else {
+      lappend ungated $pin
+    }
+  }
+  return [list $gated $ungated]
+}
+
+proc report_arrivals {label pins} {
+  foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
+    set values [lsort -real [lmap pin $pins {get_property $pin $property}]]
+    puts [format "%-8s registers at %-4s: %4d, mean %.3f ns, min %.3f, max %.3f" $label $corner \
+      [llength $values] [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end]]
+  }
+}
+
+# The gate tree's root is delayed until the gated registers' mean lies
+# within 0.03 ns of the ungated registers' mean at slow. A gate tree that
+# arrives late moves the register tree instead, and the macros follow.
+lassign [gated_split [core_register_pins]] gated_pins ungated_pins
+for {set step 0} {[llength $gated_pins] > 0 && $step < 8} {incr step} {
+  set difference [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
+  puts [format "Gated registers %.3f ns ahead of the ungated ones, step %d" $difference $step]
+  if { abs($difference) < 0.03 } {
+    break
+  }
+  if { $difference > 0 } {
+    set roots [list $gate_root]
+  } else {
+    set roots $register_delays
+  }
+  set first [lindex $roots 0]
+  set cell  [expr {abs($difference) > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [[[$first findITerm A] getNet] getName] \
+    -load_pins [lmap root $roots {get_pins [$root getName]/A}] -buffer_name [$first getName]_delay$step \
+    -net_name [$first getName]_delay${step}_net]]
+  [[$delay findITerm X] getNet] setSigType CLOCK
+  $delay setLocation {*}[$first getLocation]
+  puts "[$delay getName] ($cell) ahead of [join [lmap root $roots {$root getName}] {, }]"
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_arrivals ungated $ungated_pins
+if { [llength $gated_pins] > 0 } {
+  report_arrivals gated $gated_pins
+}
 
 # ======================================================================
 # SRAM tree
@@ -148,20 +353,6 @@ set target_offset 0.70
 set halo_clear    [expr {round(22.0 * $dbu)}]
 set leaf_master   [$db findMaster sg13g2_buf_4]
 
-proc add_clock_buffer {name master x y input} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net  [odb::dbNet_create $block ${name}_net]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $net
-  return $inst
-}
-
-set pad_box   [[$block findInst u_pad_core_clk] getBBox]
-set core      [$block getCoreArea]
 set root      [add_clock_buffer clkbuf_sram_root sg13g2_buf_16 \
                 [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] [expr {[$core yMax] - round(20.0 * $dbu)}] \
                 $core_clock_net]
@@ -212,8 +403,9 @@ foreach entry $leaves {
   set pin [get_pins [$sram getName]/A_CLK]
   lappend sram_pins $pin
   for {set step 0} {$step < 4} {incr step} {
-    set offset [expr {$register_mean - [get_property $pin arrival_max_rise]}]
-    puts [format "%-28s step %d offset %.3f ns" [$sram getName] $step $offset]
+    set offset [sram_clock_lead [$sram getName]]
+    puts [format "%-28s step %d lead %.3f ns over %d own registers" [$sram getName] $step $offset \
+      [llength $::sram_port_pins([$sram getName])]]
     if { $offset - $target_offset < 0.05 } {
       break
     }
@@ -224,6 +416,15 @@ foreach entry $leaves {
     detailed_placement
     estimate_parasitics -placement
   }
+}
+
+# A register that the tree builder hangs on a branch net sees the far-end
+# slew of that net, over the 150 ps limit at typical. Each register clock
+# pin over 0.17 ns at slow gets a buffer of its own beside it, as in the
+# repair rounds after routing.
+estimate_parasitics -placement
+if { [buffer_slow_clock_pins 0.17] > 0 } {
+  detailed_placement
 }
 
 # ======================================================================
@@ -256,7 +457,16 @@ report_clock_skew
 foreach clock {clk_core clk_line clk_spi} {
   report_clock_latency -clock $clock
 }
-puts [format "Register clock mean %.3f ns, SRAM clock mean %.3f ns" [mean_arrival [core_register_pins]] [mean_arrival $sram_pins]]
+lassign [gated_split [core_register_pins]] gated_pins ungated_pins
+report_arrivals ungated $ungated_pins
+if { [llength $gated_pins] > 0 } {
+  report_arrivals gated $gated_pins
+}
+foreach entry $leaves {
+  set sram [[lindex $entry 0] getName]
+  puts [format "SRAM clock lead %-28s %.3f ns over %d own registers" $sram [sram_clock_lead $sram] \
+    [llength $::sram_port_pins($sram)]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_corners 8_cts
 report_stage 8_cts

@@ -31,7 +31,7 @@ $(FLOW_BUILD_DIR)/7b_stitch.odb: $(FLOW_BUILD_DIR)/7_place.odb $(STAMPS)/scan_st
 	NUM_CORES=$(STITCH_THREADS) openroad -no_init -exit -threads $(STITCH_THREADS) flow/scan_stitch.tcl \
 	  > $(FLOW_BUILD_DIR)/logs/scan_stitch.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD_DIR)/logs/scan_stitch.log; exit 1; }
-	grep -E "^(Scan flops|Synchronizer|Chain|Lockup)" $(FLOW_BUILD_DIR)/logs/scan_stitch.log
+	grep -E "^(Scan flops|Clock gates|Synchronizer|Chain|Lockup)" $(FLOW_BUILD_DIR)/logs/scan_stitch.log
 
 $(FLOW_BUILD_DIR)/scan_chains.txt: $(FLOW_BUILD_DIR)/7b_stitch.odb
 

@@ -22,4 +22,21 @@ foreach inst [$block getInsts] {
 }
 puts "Scan flops: $replaced on [$enable_net getName]"
 
+# Stitching shifts through every clock gate, which holds only while the
+# gate's test enable is scan_en
+set gates  0
+set closed {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    incr gates
+    if { [[$inst findITerm SCE] getNet] ne $enable_net } {
+      lappend closed [$inst getName]
+    }
+  }
+}
+if { [llength $closed] > 0 } {
+  error "clock gates with a test enable off [$enable_net getName]: [join $closed {, }]"
+}
+puts "Clock gates: $gates, test enables on [$enable_net getName]"
+
 write_db $build_dir/3_scan.odb

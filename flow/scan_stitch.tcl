@@ -23,8 +23,10 @@ proc net_driver {net} {
 }
 
 # Source of a pin: the first net up from it that is not driven by a
-# buffer or inverter, so each clock mux output is a clock tree of its own.
-# An odd number of inverters marks a falling-edge flop.
+# buffer, inverter or clock gate, so each clock mux output is a clock tree
+# of its own. A clock gate is passed through its clock pin, since every
+# gate is open in shift. An odd number of inverters marks a falling-edge
+# flop.
 proc pin_source {inst pin} {
   set net      [[$inst findITerm $pin] getNet]
   set inverted 0
@@ -34,6 +36,10 @@ proc pin_source {inst pin} {
       break
     }
     set cell [[[$driver getInst] getMaster] getName]
+    if { $cell eq "sg13g2_slgcp_1" } {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
     if { ![regexp {^sg13g2_(buf|inv|dlygate)} $cell] } {
       break
     }
@@ -80,6 +86,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Scan flops: [llength $flops], enables rewired to [$scan_en_net getName]: $rewired"
+
+# Gated flops join their gate's tree only if the gate is open in shift
+set gates {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sg13g2_slgcp_1" } {
+    lappend gates $inst
+  }
+}
+set closed {}
+foreach gate $gates {
+  if { [pin_source $gate SCE] ne [list [$scan_en_net getName] rise] } {
+    lappend closed [$gate getName]
+  }
+}
+if { [llength $closed] > 0 } {
+  error "clock gates with a test enable off [$scan_en_net getName]: [join $closed {, }]"
+}
+set gated 0
+foreach inst $flops {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  while { $driver ne {} && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if { $driver ne {} && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1" } {
+    incr gated
+  }
+}
+puts "Clock gates: [llength $gates], test enables on [$scan_en_net getName], gated scan flops: $gated"
 
 # ======================================================================
 # Shift units
