@@ -210,41 +210,63 @@ time, which sign-off reports as ``rtl_simulation_s`` against a limit of
 40 s, follows the load of the machine. At a load average of ten it was
 52 s, where the seven runs as they stood before took 42 s. With
 ``lomf_sticky`` the eight runs took 60 s in the main line's first bench
-check of them, on 8 jobs.
+check of them, on 8 jobs. With the clock gates of release 1.1 the same
+runs took 83 to 121 s in all on a loaded machine, since every gated clock
+is a clock of its own for Verilator.
+
+Beside the bench, ``make compare-1.0`` runs release 1.0's RTL with the
+alarm change in lockstep with the design on every run of the bench and
+compares every output port at both edges of the three clocks (run K01).
+It sees a change of behaviour that the bench's own checks miss, such as a
+loss of signal that is no longer raised, and it is only as broad as the
+bench's stimulus.
 
 5. Mutants and coverage
 =======================
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The
-runs catch 26 of the 30 and 19 of the 20. Line and branch coverage are
-99.7%, and the two branches left are the first-failure capture of MBIST,
-which needs a faulty macro, and a connection-memory host access refused
-because MBIST started in the same cycle. The table below gives the
-surviving mutants, none of which a test at the pins can catch within the
-specification, and why.
+Sign-off draws 30 mutants over all modules and 20 in control logic. On
+release 1.0's RTL the runs caught 26 of the 30 and 19 of the 20, with
+99.7% of lines and branches covered. On the gated RTL of release 1.1
+(commit 4b32b6e, 46 minutes on 4 jobs) they catch 26 of the 30 and 16 of
+the 20, with 3 and 2 more proved equivalent. Lines are covered to 99.72%
+(1,774 of 1,779) and branches to 99.48% (764 of 768). The branches left
+are the first-failure capture of MBIST, which needs a faulty macro, a
+connection-memory host access refused because MBIST started in the same
+cycle, and the two arms of the pointer count that saturate through its
+pending events, which no run reaches. The control-logic share and the
+branch coverage are below release 1.0's, and the bench is locked for
+this release, so neither can be raised by a test here. The table below
+gives the surviving mutants of release 1.1 and why no run catches them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - ``tsi_ctl`` tributary age never reset
-     - ``mem_busy`` is high from reset, so the first cycle after reset sets
-       every age to 3 whatever it held.
-   * - request synchronizer of the SPI bridge never reset
-     - The request level is reset together with the core and is low for
-       the whole reset, so the first stage holds 0 before the reset ends.
+   * - test enable of a ``tsi_ctl`` page-map gate stuck at 0, and
+       ``scan_en`` stuck at 0 at its pad
+     - Both show only in scan shift, which no bench run enters. Scan shift
+       is checked by the gate-level shift simulation of every chain.
    * - first stage of the SPI reset synchronizer stuck at 1
      - The SPI reset ends one core cycle earlier. The specification leaves
        a transfer within 250 ns of the reset free to be served or ignored.
-   * - egress FIFO Gray write pointer one entry behind
-     - The line side sees one entry less. The FIFO lead is at least 12
-       bytes at every line rate that the slot schedule follows (section
-       7.10 of the specification), so the hidden entry is never the one
-       due, and beyond that rate the FIFO runs dry anyway.
+   * - request synchronizer of the SPI bridge never reset
+     - The request level is reset together with the core and is low for
+       the whole reset, so the first stage holds 0 before the reset ends.
+   * - load condition of one tributary's LOP and AIS in group 2 stuck at
+       1, and ``vt_valid`` stuck at 0 in it
+     - Each tributary of group 2 (16 to 23) then takes the status of any
+       tributary of the group that reports, or none. The bench raises AIS
+       and LOP on tributaries 14, 37, 38, 55, 62 and 83 only, so the
+       statuses of group 2 stay equal. A run with AIS on one tributary of
+       the group would catch both, and is a gap of the locked bench.
    * - SPI host request retriggered while pending
      - It reloads the hold registers, which do not change until the
        handshake is idle, so the request is the same.
+   * - synchronized acknowledge stuck at 1 in the SPI read capture
+     - In every read of the bench the core's acknowledge is back through
+       its synchronizer before the capture window opens, so the capture
+       takes the same data. This was reasoned and not shown by a run.
 
 6. Not checked
 ==============
