@@ -15,19 +15,23 @@ import re
 import sys
 from collections import defaultdict
 
+# Register names of release 1.0, then those of release 1.1's gated RTL
 GROUPS = [
-    ("tsi_ctl page map",         r"u_core\.u_tsi_ctl\.(flip_unit|page|flip_parity)\b"),
-    ("tsi_ctl validity and age", r"u_core\.u_tsi_ctl\.(trib_age|trib_valid)\b"),
-    ("regs tributary status",    r"u_core\.u_regs\.trib_(lop|ais|lof|lomf)\b"),
-    ("regs registers",           r"u_core\.u_regs\.(parity_count|crc_count|pointer_count|returned|host_rdata|idle_code)\b"),
-    ("egr_if FIFO entries",      r"u_core\.u_egr_if\.entry\b"),
-    ("sts_ptr path state",       r"u_core\.u_sts_ptr\.(pointer|new_pointer|new_count|invalid_count|ais_count|state|lock"
-                                 r"|justify_inc|justify_dec|h1_byte|spe_row|spe_column|vphase_next|vphase)\b"),
+    ("tsi_ctl page map",         r"u_core\.u_tsi_ctl\.((flip_unit|page|flip_parity)\b|g_flip\[\d+\]\.entry_)"),
+    ("tsi_ctl validity and age", r"u_core\.u_tsi_ctl\.((trib_age|trib_valid)\b|g_age\[\d+\]\.g_trib\[\d+\]\.entry_)"),
+    ("regs tributary status",    r"u_core\.u_regs\.(trib_(lop|ais|lof|lomf)\b|g_trib_group\[\d+\]\.(lop|ais|lof|lomf)\b)"),
+    ("regs registers",           r"u_core\.u_regs\.(parity_count|crc_count|pointer_count|pointer_stored|returned|host_rdata|idle_code)\b"),
+    ("egr_if FIFO entries",      r"u_core\.u_egr_if\.(entry\b|g_entry\[\d+\]\.entry_q\b)"),
+    ("sts_ptr path state",       r"u_core\.u_sts_ptr\.((pointer|new_pointer|new_count|invalid_count|ais_count|state|lock"
+                                 r"|justify_inc|justify_dec|h1_byte|spe_row|spe_column|vphase_next|vphase)\b"
+                                 r"|g_path\[\d+\]\.)"),
 ]
 
 FLOP   = re.compile(r"^sg13g2_s?dfrbp")
 GATE   = re.compile(r"^sg13g2_slgcp")
-LEAF   = re.compile(r"^clkbuf_leaf_")
+LEAF       = re.compile(r"^clkbuf_leaf_")
+GATED_LEAF = re.compile(r"^clkbuf_gate\d+_\d+$")
+GATE_TREE  = re.compile(r"^clkbuf_gates?_(root|l\d+)")
 
 if len(sys.argv) != 2:
     sys.exit(__doc__)
@@ -70,7 +74,16 @@ for name, cell, power in rows:
         clock_power["clock gates"] += power
         clock_count["clock gates"] += 1
     elif name.startswith("clk"):
-        kind = "leaf buffers" if LEAF.match(name) else "dummy loads" if name.startswith("clkload") else "upper tree"
+        if LEAF.match(name):
+            kind = "leaf buffers"
+        elif GATED_LEAF.match(name):
+            kind = "gated leaf buffers"
+        elif GATE_TREE.match(name):
+            kind = "gate tree"
+        elif name.startswith("clkload"):
+            kind = "dummy loads"
+        else:
+            kind = "upper tree"
         clock_power[kind] += power
         clock_count[kind] += 1
 

@@ -136,9 +136,9 @@ reason = "The ingress FIFO's 5-bit Gray write pointer enters the core, each bit 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_ing_if.read_gray"]
+from   = ["u_core.u_ing_if.read_gray", "u_core.u_ing_if.read_bin[4]"]
 to     = ["u_core.u_ing_if.g_read_gray_sync*"]
-reason = "The ingress FIFO's 5-bit Gray read pointer enters the line domain, each bit through its own sync_2ff, for the full flag."
+reason = "The ingress FIFO's 5-bit Gray read pointer enters the line domain, each bit through its own sync_2ff, for the full flag. The top Gray bit equals the top bit of the binary count, so synthesis may keep read_bin[4] as the flop for both."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -220,10 +220,10 @@ reason   = "Ingress FIFO words written in the line domain. The core loads the he
 
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_core.u_egr_if.entry"]
+from     = ["u_core.u_egr_if.g_entry[*].entry_q"]
 to       = ["u_core.u_egr_if.tx_data", "u_core.u_egr_if.tx_parity", "u_core.u_egr_if.tx_spe", "u_core.u_egr_if.tx_c1j1v1", "u_core.u_egr_if.aligned", "u_core.u_egr_if.read_pointer", "u_core.u_egr_if.read_gray", "u_core.u_egr_if.realign_toggle"]
 gated_by = ["u_core.u_egr_if.g_write_sync*"]
-reason   = "Egress FIFO words written in the core. The line side sends or discards the head entry only while the synchronized write pointer shows it written, and an empty FIFO drives idle whatever the head holds. The mapper writes only while fifo_ready is high, so an entry is not rewritten before it is read."
+reason   = "Egress FIFO words written in the core, each entry behind a clock gate that opens only for its own write. The line side sends or discards the head entry only while the synchronized write pointer shows it written, and an empty FIFO drives idle whatever the head holds. The mapper writes only while fifo_ready is high, so an entry is not rewritten before it is read."
 
 [[crossing]]
 scheme   = "qualified"
