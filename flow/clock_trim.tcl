@@ -232,3 +232,139 @@ proc buffer_slow_clock_pins {threshold} {
   puts "Register clock pins buffered: $added"
   return $added
 }
+
+# ======================================================================
+# Gate tree against the register tree
+# ======================================================================
+
+# Clock pins of the core clock's registers, the macros apart, split into
+# gated and ungated ones
+proc core_register_split {} {
+  set gated   {}
+  set ungated {}
+  foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set names [lmap arriving [get_property $pin clocks] {get_name $arriving}]
+    if { [get_property $pin lib_pin_name] eq "A_CLK" || $names ne "clk_core" } {
+      continue
+    }
+    if { [clock_gate_above $pin] ne "" } {
+      lappend gated $pin
+    } else {
+      lappend ungated $pin
+    }
+  }
+  return [list $gated $ungated]
+}
+
+# Groups of the gate tree that are sized together: each delay cell ahead
+# of its root, the root, then each level of buffers from the top
+proc gate_tree_groups {} {
+  set delays {}
+  set levels [dict create]
+  foreach cell [get_cells clkbuf_gate_root*] {
+    if { [string match *_delay* [get_full_name $cell]] } {
+      lappend delays [list $cell]
+    } else {
+      set root [list $cell]
+    }
+  }
+  foreach cell [get_cells clkbuf_gates_l*] {
+    regexp {clkbuf_gates_l([0-9]+)_} [get_full_name $cell] -> level
+    dict lappend levels $level $cell
+  }
+  set groups $delays
+  lappend groups $root
+  foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    lappend groups [dict get $levels $level]
+  }
+  return $groups
+}
+
+# One step faster or slower along delay cells and buffer sizes
+proc gate_tree_step {master direction} {
+  set chain {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  }
+  set index [lsearch -exact $chain $master]
+  if { $index < 0 } {
+    return ""
+  }
+  set next [expr {$direction eq "faster" ? $index + 1 : $index - 1}]
+  if { $next < 0 || $next >= [llength $chain] } {
+    return ""
+  }
+  return [lindex $chain $next]
+}
+
+proc gate_tree_offset {gated ungated} {
+  return [expr {[mean_late_arrival $gated] - [mean_late_arrival $ungated]}]
+}
+
+# The gates' tree is balanced at the clock-tree stage on estimated wires,
+# and routing moved the gated registers 0.23 ns later than the ungated
+# ones at slow (run G01). On the extracted layout each group of the gate tree is
+# sized a step at a time, kept only where it brings the two means nearer,
+# until they lie within 0.05 ns. Buffers whose gate clock pins then see
+# more than the slew threshold at slow are upsized. Sizing adds no net.
+proc trim_gate_tree {threshold} {
+  lassign [core_register_split] gated ungated
+  if { [llength $gated] == 0 } {
+    puts "Gate tree: no gated register"
+    return 0
+  }
+  set resized 0
+  for {set step 0} {$step < 12} {incr step} {
+    set offset [gate_tree_offset $gated $ungated]
+    if { abs($offset) < 0.05 } {
+      break
+    }
+    set direction [expr {$offset > 0 ? "faster" : "slower"}]
+    set changed 0
+    foreach group [gate_tree_groups] {
+      set masters {}
+      foreach cell $group {
+        set master [get_property $cell ref_name]
+        set next   [gate_tree_step $master $direction]
+        lappend masters $master
+        if { $next ne "" } {
+          replace_cell [get_full_name $cell] $next
+        }
+      }
+      set trimmed [gate_tree_offset $gated $ungated]
+      if { abs($trimmed) < abs($offset) } {
+        puts [format "Gate tree %.3f -> %.3f ns behind the ungated registers: %d cells from %s" \
+          $offset $trimmed [llength $group] [lindex $masters 0]]
+        incr resized [llength $group]
+        set changed 1
+        break
+      }
+      foreach cell $group master $masters {
+        replace_cell [get_full_name $cell] $master
+      }
+    }
+    if { !$changed } {
+      puts [format "Gate tree %.3f ns behind the ungated registers: no size step brings it nearer" $offset]
+      break
+    }
+  }
+  puts [format "Gate tree %.3f ns behind the ungated registers at slow" [gate_tree_offset $gated $ungated]]
+
+  set upsized 0
+  foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == CLK"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $threshold } {
+      continue
+    }
+    set driver [get_cells -of_objects [net_driver_pin [get_nets -of_objects $pin]]]
+    set master [get_property $driver ref_name]
+    set next   [expr {$master eq "sg13g2_buf_16" ? "" : [gate_tree_step $master faster]}]
+    if { $next ne "" && [string match clkbuf_gates_l* [get_full_name $driver]] } {
+      replace_cell [get_full_name $driver] $next
+      puts [format "Gate clock pin %s at %.3f ns: %s %s -> %s" [get_full_name $pin] $slew [get_full_name $driver] $master $next]
+      incr upsized
+    }
+  }
+  puts "Gate tree cells resized: $resized, upsized for slew: $upsized"
+  return [expr {$resized + $upsized}]
+}

@@ -94,11 +94,12 @@ proc position_groups {items size {span 0}} {
 # sg13g2_slgcp_1 cannot drive its flops within the clock-pin slew limit,
 # so each gate drives one level of buffers, at most eight flops each
 # within 60 um, as the tree builder's leaf clusters, and stands among
-# them. A gate whose buffers are more than eight, or spread over more than
-# 150 um, is cloned, each copy on the same enables driving eight buffers
-# at most within 150 um. The kit's fanout limit of 8 holds on the gate's
-# output too, and a drive-1 gate on a longer wire arrived 0.37 ns after
-# the registers' mean at slow. The gates' clock pins leave
+# them. A gate whose buffers are more than four, or spread over more than
+# 80 um, is cloned, each copy on the same enables driving four buffers at
+# most within 80 um. A drive-1 gate that drove eight buffers over 150 um
+# took 0.58 ns from its clock to its output at slow on the routed layout of run G01,
+# against 0.16 ns for a light load, and its flops arrived 0.5 ns after the
+# registers' mean. The gates' clock pins leave
 # the register tree and get a tree of their own from the pad's net, ahead
 # of the register tree's delay cell, which brings the gated flops in line
 # with the rest.
@@ -125,7 +126,7 @@ foreach inst [$block getInsts] {
     set group_y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     lappend groups [list $group $group_x $group_y]
   }
-  set clusters [position_groups $groups 8 [expr {round(150.0 * $dbu)}]]
+  set clusters [position_groups $groups 4 [expr {round(80.0 * $dbu)}]]
   set copies   [llength $clusters]
   set group_index 0
   for {set copy 0} {$copy < $copies} {incr copy} {
@@ -223,7 +224,7 @@ while { [llength $nodes] > 8 } {
   set master [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
   set next   {}
   set index  0
-  foreach group [position_groups $nodes 8] {
+  foreach group [position_groups $nodes 8 [expr {$level == 0 ? round(250.0 * $dbu) : 0}]] {
     set group_x [expr {round([::tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]] / double([llength $group]))}]
     set group_y [expr {round([::tcl::mathop::+ {*}[lmap node $group {lindex $node 2}]] / double([llength $group]))}]
     set buffer [add_clock_buffer clkbuf_gates_l${level}_$index $master $group_x $group_y NULL]
