@@ -155,10 +155,48 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - 1,231,807
      - 122,935 instances; SIGNOFF PASS on both levels
+   * - P10
+     - power check alone on release 1.0's database of run C01
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 48.61 mW at typical, grouped by unit and gating group
+   * - D01
+     - scan stitching and clock tree of run C01 repeated four times; GDS of C01 twice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7b_stitch, 8_cts and GDS equal between runs after the fix
+   * - K01
+     - lockstep comparison with release 1.0 on the eight bench runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 of 8 pass on the gated RTL; fails on two wrong gates
+   * - G01
+     - release 1.1 from synthesis to GDS, project checks, whole sign-off
+     - +0.138 (func), +0.053 (shift port)
+     - 0
+     - +0.055 (fast)
+     - 0
+     - see record
+     - 1,211,279
+     - 122,548 instances, 251 clock gates; 30.13 mW; clock check failed
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
 ``b04_rebuild.rst``, ``b05_eco.rst``, ``b07_rebuild.rst``,
 ``b08_eco_signoff.rst``, ``e01_lomf_eco.rst``, ``r01_spare_tie_net.rst`` and
 ``b09_closure.rst``, ``e02_lomf_eco.rst``, ``v10_release.rst``,
-``e03_lomf_eco.rst`` and ``c01_clean_signoff.rst``.
+``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
+``d01_repeatable_layout.rst``, ``k01_compare.rst`` and
+``g01_first_gated_pass.rst``.

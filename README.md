@@ -25,7 +25,7 @@ The table gives each release with its commit and verdicts.
 | Release | Commit | Whole sign-off | Release bars | Workload power, typical |
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
-| 1.1, clock gating | open | not run | not run | not measured |
+| 1.1, clock gating | open (first pass G01 on commit a9c1fed) | not yet signed off | not run | 30.12 mW before the ECO rounds (G01) |
 
 Release 1.0 is rebuilt from its commit with
 
@@ -37,11 +37,59 @@ its sign-off configuration and the patch apply to 1.0's frozen database
 alone, so they are kept only at that commit (`flow/eco_lomf.mk`,
 `flow/eco_lomf.tcl`, `signoff/mayfly_tsi_lomf.toml`, `eco/`).
 
-In the main line the sticky loss-of-multiframe alarm is part of the RTL,
-the specification, the interface description and the bench, which runs
-`lomf_sticky` as its eighth run; all eight runs pass. Clock gating,
-its equivalence check against 1.0 and 1.1's layout are not yet landed,
-and nothing of 1.1 is signed off.
+## Release 1.1 status
+
+Release 1.1 is open. Its RTL, its comparison with release 1.0 and a first
+full pass of its layout (run G01) have landed; it is not signed off, and
+no clean `make signoff` of it has run. What is closed and what is open is
+given below, with figures from run G01 unless noted.
+
+Closed:
+
+- The sticky loss-of-multiframe alarm is part of the RTL, the
+  specification, the interface description and the run list; the locked
+  bench passes all eight runs, `lomf_sticky` among them.
+- 180 clock gates (`rtl/clock_gate.sv` over `sg13g2_slgcp_1`, test enable
+  `scan_en`) over 2,092 flops in `tsi_ctl`, `regs`, `egr_if` and
+  `sts_ptr`, with the exclusions of plan section 13.2 and review rows
+  R11-1 and R11-4 (specification sections 2.4, 3.9.1, 6.7, 7.8 and 8.5).
+- The lockstep comparison with release 1.0 and the alarm change
+  (`make compare-1.0`, run K01) passes all eight runs, and fails on a
+  gate with a wrong enable.
+- The worst setup path of release 1.0, `vt_ptr_event` into
+  `pointer_count`, is gone: the events are registered beside the counter
+  and the count is read as before.
+- Workload power 30.12 mW at typical on the layout before its ECO rounds
+  (goal 36.4 mW, release 1.0 48.61 mW): clock network 11.98, flops 7.37,
+  macros 5.76, pads 3.57, logic 1.45 (run G01).
+- Utilization 52.8% after placement (target 53%), 56.1% routed, with
+  1.0's outline, macro rows and pad ring; scan 8 chains of 477 to 478
+  flops with 2 lockup latches, shift simulation passing on the final
+  netlist; four-state reset simulation and MBIST passing on 1.1's
+  netlists.
+- Setup and hold met in every mode at slow and fast in sign-off's
+  `slack` check, gating checks included (63 of 63 items); the layout
+  repeats from stitching on (run D01).
+
+Open:
+
+- Clock tree (R11-2): on the routed layout the gated registers arrive
+  0.23 ns after the ungated ones at slow, one gated register is 0.516 ns
+  from the clock's mean against the project's 0.30 ns, and four gate clock
+  pins see 0.154 to 0.185 ns of slew at typical against 0.150 ns
+  (`make check-backend`). The cause is the drive-1 gate driving up to
+  eight buffers over 150 um (0.58 ns from its clock to its output). The
+  flow now limits each gate copy to four buffers within 80 um and sizes
+  the gates' tree in the ECO; that flow has been run through the clock
+  tree only.
+- Mutants in control logic: 16 of 20 against release 1.0's 19 of 20, and
+  branch coverage 99.48% against 99.74%. The bench is locked for this
+  release, so the survivors stay listed (`doc/verification.rst`).
+- The whole sign-off of run G01 is given in its record; release 1.1 has
+  had no sign-off with `--record`, no run with the release bars and no
+  clean `make signoff`.
+- Two builds of one commit through routing, compared stage by stage, and
+  the RTL freeze of 1.1 are still to come.
 
 ## Release 1.0 status
 
@@ -175,7 +223,8 @@ repository.
 | `make check-backend` | utilization, decap, clock skew, insertion delay and SRAM clock lead on the repaired layout |
 | `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
 | `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
-| `make signoff` | everything from a clean checkout: the layout, the project's own checks, the whole sign-off with its record, the release bars when nothing is pending, and the hand-off |
+| `make compare-1.0` | the lockstep comparison of the RTL with release 1.0 and the alarm change on every bench run |
+| `make signoff` | everything from a clean checkout: the layout, the project's own checks, the comparison with release 1.0, the whole sign-off with its record, the release bars when nothing is pending, and the hand-off |
 
 ## Continuous integration
 
@@ -183,7 +232,8 @@ CI runs `.ci/run`, which checks that the tools are installed and calls
 the test command `make ci-checks`. The target starts two sign-off runs in
 the background, one for lock, design, bench and coverage on 2 jobs and one
 for the mutants on 11 jobs, since a single run builds its benches one
-after another. Beside them it synthesizes the design, runs the flow through detailed
+after another, and the lockstep comparison with release 1.0 on 2 jobs.
+Beside them it synthesizes the design, runs the flow through detailed
 placement on 2 threads, and then holds the placed database to the
 floorplan and scan targets and runs the early sign-off on it. Every part
 runs to its end, and the target fails when any part fails. Scan stitching
@@ -191,6 +241,8 @@ and the stages after placement are not built in CI. Limited to 4 cores,
 on a machine that was running an 8-thread layout at the same time, the
 whole target took 29.7 minutes of wall time and 74.5 minutes of CPU time.
 At the full sizing, CI's own run of commit 94d6326 on `chip` passed in
-753 s (12.6 minutes).
+753 s (12.6 minutes). With release 1.1's gates the bench runs take about
+1.5 times as long, and the comparison adds a build of about 10 minutes,
+so CI's time is to be measured again.
 
 `build/` holds every generated file and is not part of the repository.
