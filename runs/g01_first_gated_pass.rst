@@ -169,3 +169,73 @@ network is now 10.36 mW of ungated tree (268 leaf buffers 5.394, 189
 buffers above them 4.367, 149 dummy loads 0.598) and 1.61 mW on the gated
 side (251 gates 0.467, their own tree of 39 cells 1.086, 665 gated leaf
 buffers 0.060).
+
+5. Sign-off
+===========
+
+``signoff run signoff/mayfly_tsi.toml -j 8`` on the final layout, without
+``--record``, ended as below after 4,201 s.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 656 s
+   FAIL  crossings    24 of 27 items passed, 659 s
+   PASS  power        5 of 5 items passed, 1760 s
+   PASS  clocks       21 of 21 items passed, 1789 s
+   PASS  ir           2 of 2 items passed, 2109 s
+   PASS  lvs          23 of 23 items passed, 2213 s
+   PASS  gatesim      16 of 16 items passed, 2377 s
+   PASS  rtl          6 of 6 items passed, 3446 s
+   PASS  mutants      2 of 2 items passed, 3960 s
+   PASS  drc          3 of 3 items passed, 4201 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       10 of 16 items passed, 0 s
+   SIGNOFF FAIL mayfly_tsi (not signed off): 28 passed; failed: crossings, record; not applicable: frozen, rebuilt, levels, faults
+
+Crossings failed on names that the gated RTL changed: the egress FIFO
+entries are now ``g_entry[*].entry_q``, and synthesis kept
+``read_bin[4]`` as the top bit of the ingress read pointer's Gray code,
+as it does on the write side. With both named in the configuration,
+``--only crossings`` on the same layout passed (commit 49a6f5a). The
+record check compares with ``runs/signoff.csv``, which holds release
+1.0's figures, and failed on six of them: power 30.127 against 48.605 mW,
+synthesized cells 20,919 against 23,508, cell area, wire length and the
+counts of timed and excepted endpoints. Release 1.1's figures are to be
+written by its own run with ``--record``.
+
+The sign-off figures of the run are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst
+     - +0.053 ns (shift, slow, ``spi_miso``); +0.138 ns in func and mbist
+   * - Hold slack, worst
+     - +0.042 ns (shift, fast); +0.055 ns in func and mbist
+   * - Clock slew at the register pins
+     - 116.6 ps at typical (limit 150 ps)
+   * - Static IR drop at the workload
+     - 0.354%, 4.25 mV (limit 1.6%)
+   * - DRC violations
+     - 0
+   * - Workload power at typical
+     - 30.127 mW (goal at most 36.4 mW)
+   * - Synthesized cells
+     - 20,919
+
+Sign-off's clock slew check counts register pins, and it passed, while
+the project's clock check also counts the gates' clock pins and failed on
+four of them (section 2).
+
+6. Not run
+==========
+
+No run with ``--record`` or with the release bars, no hand-off views, and
+no lockstep comparison on this build's netlist (the comparison runs on
+RTL). The second pass with the changed gate tree (build folder
+``build/g02``) was started from this run's stitched database and had
+reached detailed routing, 0.386 ns of setup slack at global routing
+against this run's 0.158 ns, when this record was written; its result is
+not part of it.

@@ -186,11 +186,11 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - release 1.1 from synthesis to GDS, project checks, whole sign-off
      - +0.138 (func), +0.053 (shift port)
      - 0
-     - +0.055 (fast)
+     - +0.042 (shift, fast)
      - 0
-     - see record
+     - 0
      - 1,211,279
-     - 122,548 instances, 251 clock gates; 30.13 mW; clock check failed
+     - 122,548 instances, 251 clock gates; 30.13 mW; SIGNOFF FAIL on crossings (names, since fixed) and record; project clock check failed
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,

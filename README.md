@@ -25,7 +25,7 @@ The table gives each release with its commit and verdicts.
 | Release | Commit | Whole sign-off | Release bars | Workload power, typical |
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
-| 1.1, clock gating | open (first pass G01 on commit a9c1fed) | not yet signed off | not run | 30.12 mW before the ECO rounds (G01) |
+| 1.1, clock gating | open (first pass G01, flow of commit a9c1fed) | SIGNOFF FAIL in G01, 28 passed: crossings (register names, since fixed and passing) and record (holds 1.0's figures) | not run | 30.13 mW (G01) |
 
 Release 1.0 is rebuilt from its commit with
 
@@ -59,17 +59,25 @@ Closed:
 - The worst setup path of release 1.0, `vt_ptr_event` into
   `pointer_count`, is gone: the events are registered beside the counter
   and the count is read as before.
-- Workload power 30.12 mW at typical on the layout before its ECO rounds
-  (goal 36.4 mW, release 1.0 48.61 mW): clock network 11.98, flops 7.37,
-  macros 5.76, pads 3.57, logic 1.45 (run G01).
+- Workload power 30.13 mW at typical on the final layout (goal 36.4 mW,
+  release 1.0 48.61 mW): clock network 11.97, flops 7.36, macros 5.76,
+  pads 3.57, logic 1.46; static IR drop 0.354% (limit 1.6%); sign-off's
+  `goals` check passes (run G01).
 - Utilization 52.8% after placement (target 53%), 56.1% routed, with
   1.0's outline, macro rows and pad ring; scan 8 chains of 477 to 478
   flops with 2 lockup latches, shift simulation passing on the final
   netlist; four-state reset simulation and MBIST passing on 1.1's
   netlists.
 - Setup and hold met in every mode at slow and fast in sign-off's
-  `slack` check, gating checks included (63 of 63 items); the layout
-  repeats from stitching on (run D01).
+  `slack` check, gating checks included (63 of 63 items): setup +0.138 ns
+  in func and mbist, +0.053 ns in shift, hold +0.042 ns. DRC, LVS,
+  antenna, parasitics, electrical, clocks (116.6 ps of clock slew at the
+  register pins), gate simulation, RTL match, equivalence and mutants
+  pass in G01's whole sign-off, which ended SIGNOFF FAIL with 28 passed:
+  crossings failed on register names that the gates changed (named in
+  the configuration since, and passing on the same layout), and record
+  compares with release 1.0's figures. The layout repeats from stitching
+  on (run D01).
 
 Open:
 
@@ -85,9 +93,9 @@ Open:
 - Mutants in control logic: 16 of 20 against release 1.0's 19 of 20, and
   branch coverage 99.48% against 99.74%. The bench is locked for this
   release, so the survivors stay listed (`doc/verification.rst`).
-- The whole sign-off of run G01 is given in its record; release 1.1 has
-  had no sign-off with `--record`, no run with the release bars and no
-  clean `make signoff`.
+- Release 1.1 has had no sign-off with `--record`, no run with the
+  release bars, no hand-off views and no clean `make signoff`.
+  `doc/integration.rst` still gives release 1.0's power and IR figures.
 - Two builds of one commit through routing, compared stage by stage, and
   the RTL freeze of 1.1 are still to come.
 
