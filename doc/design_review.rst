@@ -159,8 +159,9 @@ and that test's result. A row stays open until its test exists and passes.
      - The MBIST controller and initializer are not gated.
      - bench runs ``resets`` and ``idle_bist``; four-state reset
        simulation on release 1.1's netlist
-     - bench pass (commit 4b32b6e); reset simulation on the layout's
-       netlist not yet run
+     - pass: bench runs (commit 4b32b6e); four-state reset simulation on
+       the synthesized netlist with its 180 gates, MBIST simulation on
+       the final netlist (run G01)
    * - R11-2
      - A drive-1 gate cannot drive its flops within the 150 ps clock-pin
        slew, and a buffer after each gate moves the gated registers about
@@ -174,9 +175,11 @@ and that test's result. A row stays open until its test exists and passes.
        reports gated and ungated registers apart.
      - ``scripts/check_clocks.tcl`` after the tree and on the routed
        layout; gating slack at slow and fast in sign-off
-     - open: after the tree the gated mean is within 0.011 ns of the
-       ungated one and no clock pin is over 150 ps at typical, but one
-       gated register is 0.311 ns from the mean at slow, against 0.30
+     - open: gating slack passes at slow and fast in every mode (run
+       G01), but routed, the gated registers arrive 0.23 ns after the
+       ungated ones at slow with a spread of 0.74 ns, and four gate clock
+       pins see up to 0.185 ns at typical; gate copies limited to four
+       buffers within 80 um are not yet routed
    * - R11-3
      - The SRAM lead is measured against a mean of all registers that
        gating moves, so the macros' own port registers could see 0.44 ns
@@ -187,7 +190,10 @@ and that test's result. A row stays open until its test exists and passes.
      - ``scripts/check_clocks.tcl`` (lead per macro, fails outside 0.5 to
        0.9 ns or on a gated port register); SRAM input hold at fast in
        sign-off
-     - after the tree 0.65 to 0.73 ns at slow; routed layout not yet run
+     - pass: 0.611 to 0.793 ns at slow for every macro on the routed
+       layout, no port register gated; no SRAM input among the ten worst
+       hold endpoints at fast, all of which have +0.055 ns or more (run
+       G01)
    * - R11-4
      - A gated ``sts_ptr`` would freeze its slot timer and idle counter,
        which load without bytes; the ingress would stop and loss of
