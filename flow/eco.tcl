@@ -104,6 +104,7 @@ if { $::env(ECO_MODE) eq "shift" } {
   # sg13g2_buf_1 and raised their slew from 0.70 to 1.33 ns. Setup is
   # repaired by sizing and pin swaps alone, for the same reason.
   trim_gate_tree 0.17
+  trim_gate_groups 0.22 0.17
   trim_sram_clocks
   buffer_slow_clock_pins 0.17
   repair_electrical_by_sizing 3
