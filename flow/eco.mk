@@ -2,7 +2,7 @@
 # eco.mk  Repair ECO rounds on the routed database
 # ----------------------------------------------------------------------
 
-STAMP_EXTRA_eco     = flow/route_report.tcl flow/eco.mk flow/wire_order.py flow/eco_sizing.tcl flow/hold_cells.tcl flow/clock_trim.tcl
+STAMP_EXTRA_eco     = flow/route_report.tcl flow/eco.mk flow/wire_order.py flow/eco_sizing.tcl flow/hold_cells.tcl flow/clock_trim.tcl flow/gate_trim.tcl
 STAMP_EXTRA_extract = flow/route_report.tcl flow/eco.mk flow/extract_corners.tcl
 
 export ECO_SETUP_MARGIN ?= 0.05

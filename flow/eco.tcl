@@ -7,6 +7,7 @@ source flow/route_report.tcl
 source flow/eco_sizing.tcl
 source flow/hold_cells.tcl
 source flow/clock_trim.tcl
+source flow/gate_trim.tcl
 set ::clock_tree_built 1
 if { $::env(ECO_MODE) eq "shift" } {
   set ::env(FLOW_SDC) constraints/shift.sdc
