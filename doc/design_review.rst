@@ -161,25 +161,29 @@ and that test's result. A row stays open until its test exists and passes.
        simulation on release 1.1's netlist
      - pass: bench runs (commit 4b32b6e); four-state reset simulation on
        the synthesized netlist with its 180 gates, MBIST simulation on
-       the final netlist (run G01)
+       the final netlist (runs G01 and V11)
    * - R11-2
      - A drive-1 gate cannot drive its flops within the 150 ps clock-pin
        slew, and a buffer after each gate moves the gated registers about
        0.26 ns later than the rest.
      - serious
      - Each gate drives one buffer level, at most eight flops a buffer
-       within 60 um; a gate with more than eight buffers or buffers over
-       150 um apart is cloned; the gates are fed from a tree of their own
+       within 60 um; a gate with more than four buffers or buffers over
+       80 um apart is cloned; the gates are fed from a tree of their own
        that leaves the pad's net ahead of the register tree's delay cell,
-       delayed until the gated mean meets the ungated one; the clock check
-       reports gated and ungated registers apart.
+       delayed until the gated mean meets the ungated one. On the
+       extracted layout the ECO sizes the gates' tree until the means
+       meet, then each buffer that feeds gates towards the clock's mean.
+       The clock check reports gated and ungated registers apart.
      - ``scripts/check_clocks.tcl`` after the tree and on the routed
        layout; gating slack at slow and fast in sign-off
-     - open: gating slack passes at slow and fast in every mode (run
-       G01), but routed, the gated registers arrive 0.23 ns after the
-       ungated ones at slow with a spread of 0.74 ns, and four gate clock
-       pins see up to 0.185 ns at typical; gate copies limited to four
-       buffers within 80 um are not yet routed
+     - pass: every core register within 0.272 ns of the clock's mean at
+       slow (gated 2.016 to 2.498 ns, ungated 2.067 to 2.464 ns), no
+       clock pin over 0.113 ns at typical, gate clock pins included;
+       gating setup and hold met in every mode in sign-off's ``slack``
+       (run V11). Run G01 failed with 0.516 ns and four gate clock pins
+       over 0.150 ns, and run G02 showed that matching the means alone
+       left 0.310 ns.
    * - R11-3
      - The SRAM lead is measured against a mean of all registers that
        gating moves, so the macros' own port registers could see 0.44 ns
@@ -190,10 +194,10 @@ and that test's result. A row stays open until its test exists and passes.
      - ``scripts/check_clocks.tcl`` (lead per macro, fails outside 0.5 to
        0.9 ns or on a gated port register); SRAM input hold at fast in
        sign-off
-     - pass: 0.611 to 0.793 ns at slow for every macro on the routed
-       layout, no port register gated; no SRAM input among the ten worst
-       hold endpoints at fast, all of which have +0.055 ns or more (run
-       G01)
+     - pass: 0.556 to 0.774 ns at slow for every macro on the routed
+       layout, no port register gated; SRAM address inputs are the worst
+       hold endpoints at fast and slow, met with +0.046 and +0.069 ns in
+       the flow's report and passing in sign-off's ``slack`` (run V11)
    * - R11-4
      - A gated ``sts_ptr`` would freeze its slot timer and idle counter,
        which load without bytes; the ingress would stop and loss of
@@ -204,6 +208,6 @@ and that test's result. A row stays open until its test exists and passes.
        gated; the timer, idle and C1-gap counters and loss-of-signal flag
        are not. A lockstep comparison with release 1.0 and the alarm
        change runs on every bench run.
-     - ``make compare-1.0`` (run K01)
-     - pass on the gated RTL; fails on a scratch gate of the idle counter
-       and of the slot timer
+     - ``make compare-1.0`` (runs K01 and V11)
+     - pass on the gated RTL, 8 of 8 runs (run V11); fails on a scratch
+       gate of the idle counter and of the slot timer (run K01)

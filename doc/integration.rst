@@ -12,11 +12,14 @@ IHP SG13G2 die of 2,192 um square with 64 pads, a 116.64 MHz core clock,
 an SPI host port and 14 SRAM macros. The pad order, pad cells and bond pad
 centres are given in the pinout, section 1.
 
-This document describes the chip as handed off, which is the frozen
-layout with the metal-only change that holds the loss-of-multiframe alarm
-until it is read. ``ALARM`` bit 4 and the pin ``alarm_lomf`` are set while
-any tributary in use is in LOMF and stay set until the host reads
-``ALARM``. Every other port behaves as the interface description gives it.
+This document describes release 1.1. Its ports behave exactly as those
+of release 1.0 as handed off, cycle by cycle, with the loss-of-multiframe
+alarm held until it is read: ``ALARM`` bit 4 and the pin ``alarm_lomf``
+are set while any tributary in use is in LOMF and stay set until the host
+reads ``ALARM``. Release 1.1 clocks its rarely loaded registers through
+clock gates, which lowers the workload power (section 10) and changes
+nothing that a board or a tester sees, apart from the capture behaviour
+given in section 9.2.
 
 2. Supplies
 ===========
@@ -336,7 +339,7 @@ chip samples on the next rising edge.
      -
 
 The slack of the final layout against these budgets in the functional
-mode, from ``make report-endpoints`` on the frozen layout of run C01, is given in
+mode, from ``make report-endpoints`` on the final layout of run V11, is given in
 the table below.
 
 .. list-table::
@@ -347,16 +350,16 @@ the table below.
      - Slack
    * - ``spi_mosi`` and ``spi_cs_n``, setup
      - slow
-     - 6.069 ns
+     - 6.800 ns
    * - ``spi_mosi`` and ``spi_cs_n``, hold
      - fast
-     - 0.397 ns
+     - 0.166 ns
    * - ``spi_miso`` into 5 pF, setup at the master
      - slow
-     - 35.868 ns
+     - 35.814 ns
    * - ``spi_miso`` into 5 pF, hold at the master
      - fast
-     - 52.981 ns
+     - 53.043 ns
 
 5.3 Request and acknowledge
 ---------------------------
@@ -423,7 +426,7 @@ Inputs are sampled and outputs launched on the rising edge of
      - output delay of 39.44 ns against the next edge
 
 The slack of the final layout against these budgets in the functional
-mode, from ``make report-endpoints`` on the frozen layout of run C01, is given in
+mode, from ``make report-endpoints`` on the final layout of run V11, is given in
 the table below.
 
 .. list-table::
@@ -434,16 +437,16 @@ the table below.
      - Slack
    * - ``rx_*``, setup against the 24 ns budget
      - slow
-     - 25.715 ns
+     - 25.759 ns
    * - ``rx_*``, hold against the 2 ns budget
      - fast
-     - 1.505 ns
+     - 1.466 ns
    * - ``tx_*`` into 10 pF, setup against the 12 ns budget
      - slow
-     - 3.778 ns
+     - 3.637 ns
    * - ``tx_*`` into 10 pF, hold
      - fast
-     - 2.249 ns
+     - 2.210 ns
 
 7. Status pins
 ==============
@@ -572,12 +575,12 @@ layout are given in the table below.
    * - 0 to 6
      - ``rx_data[0]`` to ``rx_data[6]``
      - ``tx_data[0]`` to ``tx_data[6]``
-     - 477, chains 1 and 5 478
-     - core tree, rising edge
+     - 478, chains 1, 4 and 6 477
+     - core tree, rising edge, gated and ungated flops
    * - 7
      - ``rx_data[7]``
      - ``tx_data[7]``
-     - 477 and 2 lockup latches
+     - 478 and 2 lockup latches
      - core, line and SPI trees, both edges of the SPI tree
 
 The shift constraints take the scan inputs (``rx_*``, ``spi_mosi``,
@@ -589,13 +592,14 @@ The chains are checked by a gate-level simulation that shifts a pattern
 through every chain of the hand-off netlist. No ATPG patterns are part of
 the hand-off.
 
-Release 1.1 clocks about 2,100 of its flops through 180 clock gates. Each
-gate's test enable is ``scan_en``, so every gate is open while shifting
-and the gated flops shift on every clock like the rest. With ``scan_en``
-low, in a capture cycle, a gate follows its functional enable, so a gated
-flop captures only when the logic that drives its enable asks for a load.
-Test pattern generation must model the gates as latch-based clock gates
-for capture.
+Release 1.1 clocks 2,092 of its flops through 180 clock gates, which the
+layout holds as 335 gate cells, since a gate whose flops lie far apart is
+cloned on the same enables. Each gate's test enable is ``scan_en``, so
+every gate is open while shifting and the gated flops shift on every
+clock like the rest. With ``scan_en`` low, in a capture cycle, a gate
+follows its functional enable, so a gated flop captures only when the
+logic that drives its enable asks for a load. Test pattern generation must
+model the gates as latch-based clock gates for capture.
 
 9.3 MBIST by pin
 ----------------
@@ -667,23 +671,42 @@ figures of the final layout are given in the table below.
      - Value
      - Limit
    * - Workload power at the typical corner
-     - 48.61 mW (with the alarm ECO)
+     - 30.62 mW (release 1.0: 48.61 mW)
+     - 36.4 mW
+   * - Clock network
+     - 12.46 mW
+     -
+   * - Flops and latches
+     - 7.37 mW
+     -
+   * - SRAM macros
+     - 5.76 mW
+     -
+   * - Pads
+     - 3.57 mW
+     -
+   * - Logic
+     - 1.46 mW
      -
    * - Static IR drop on ``VDD``
-     - 0.57%, 6.87 mV
+     - 0.362%, 4.34 mV
      - 1.6%
    * - Static IR drop on ``VSS``
-     - 0.56%, 6.66 mV
+     - 0.340%, 4.08 mV
      - 1.6%
 
-These are sign-off's figures for the layout of run C01.
+These are sign-off's figures for the final layout of run V11. Between
+loads, a gated flop and the leaf buffers under its gate are not clocked,
+which is where the saving over release 1.0 comes from. In scan shift
+every gate is open and every flop is clocked on each shift cycle. Shift
+power was not analysed.
 
 11. Hand-off views
 ==================
 
-Every view is written from the database of the post-ECO layout, and none
+Every view is written from the database of the final layout, and none
 is kept in the repository. ``make handoff`` writes the views below into
-``build/eco_lomf/views``, runs the scan shift and MBIST simulations on the
+``build/mayfly_tsi/views``, runs the scan shift and MBIST simulations on the
 netlist of that database, and lists every file with its SHA-256 sum in
 ``SHA256SUMS``.
 
@@ -695,7 +718,7 @@ netlist of that database, and lists every file with its SHA-256 sum in
    * - ``mayfly_tsi.gds``
      - merged layout with pad ring, seal ring and fill
    * - ``mayfly_tsi.odb``, ``mayfly_tsi.def``
-     - the post-ECO database and its DEF
+     - the final database and its DEF
    * - ``mayfly_tsi.lef``
      - abstract of the die
    * - ``mayfly_tsi_slow.lib``, ``_typ.lib``, ``_fast.lib``
@@ -719,7 +742,7 @@ that corner's Liberty loaded, from the functional constraints and the
 corner's parasitics, with a 0.1 ns transition at every input in place of
 the board's driver. The constraint files of each mode source the shared
 clock, I/O and crossing files. Each mode's file is read in an OpenROAD
-session on the post-ECO database and written back by ``write_sdc`` as one
+session on the final database and written back by ``write_sdc`` as one
 self-contained file with every object resolved, and with the clocks
 propagated. The netlist holds every instance of the layout, the fill,
 decap and antenna cells, the I/O fillers, corner cells and bond pads
@@ -728,8 +751,6 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-None. The frozen layout and the chip as handed off, with the metal-only
-alarm change, both pass their whole sign-off and the release bars in run
-C01, built from an empty build folder; the alarm change's earlier open net
-(run E02) was fixed in run E03. Every figure in this document comes from
-run C01.
+None for a board or test engineer. Release 1.1 passes its whole sign-off
+and the release bars in run V11, built from an empty build folder. The
+slack, scan, power and IR figures of this document come from that run.

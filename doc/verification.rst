@@ -227,8 +227,9 @@ bench's stimulus.
 Sign-off draws 30 mutants over all modules and 20 in control logic. On
 release 1.0's RTL the runs caught 26 of the 30 and 19 of the 20, with
 99.7% of lines and branches covered. On the gated RTL of release 1.1
-(commit 4b32b6e, 46 minutes on 4 jobs) they catch 26 of the 30 and 16 of
-the 20, with 3 and 2 more proved equivalent. Lines are covered to 99.72%
+(commit 4b32b6e, 46 minutes on 4 jobs, and again in run V11's sign-off)
+they catch 26 of the 30 and 16 of the 20, with 3 and 2 more proved
+equivalent. Lines are covered to 99.72%
 (1,774 of 1,779) and branches to 99.48% (764 of 768). The branches left
 are the first-failure capture of MBIST, which needs a faulty macro, a
 connection-memory host access refused because MBIST started in the same

@@ -191,6 +191,24 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0
      - 1,211,279
      - 122,548 instances, 251 clock gates; 30.13 mW; SIGNOFF FAIL on crossings (names, since fixed) and record; project clock check failed
+   * - G02
+     - gate tree of commit b029781 from the clock tree to detailed routing; ECO sizing of the gates' feed buffers tried in a probe
+     - +0.386 (global route)
+     - 0
+     - +0.042 (global route)
+     - 0
+     - 0
+     - -
+     - gated spread 0.569 ns before the ECO, 0.259 ns from the mean with the feed buffers sized
+   * - V11
+     - release 1.1 from an empty build folder: layout, project checks, comparison, whole sign-off with record and release bars, hand-off
+     - +0.188 (func), +0.291 (shift port)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - 1,215,488
+     - 122,479 instances, 335 clock gates; 30.62 mW; SIGNOFF PASS (29 checks) with record; SIGNOFF PASS (30 checks) with the release bars; hand-off views
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -198,5 +216,6 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b08_eco_signoff.rst``, ``e01_lomf_eco.rst``, ``r01_spare_tie_net.rst`` and
 ``b09_closure.rst``, ``e02_lomf_eco.rst``, ``v10_release.rst``,
 ``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
-``d01_repeatable_layout.rst``, ``k01_compare.rst`` and
-``g01_first_gated_pass.rst``.
+``d01_repeatable_layout.rst``, ``k01_compare.rst``,
+``g01_first_gated_pass.rst``, ``g02_gated_tree.rst`` and
+``v11_release.rst``.

@@ -10,22 +10,19 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Routed layout of release 1.0](doc/layout_routed.png)
+![Routed layout of release 1.1](doc/layout_routed.png)
 
-The picture is the merged layout of release 1.0 as handed off, the frozen
-layout with the metal-only alarm ECO, without fill, from run C01 at commit
-76eb01c.
+The picture is the merged layout of release 1.1 without fill, from run
+V11 at commit 904b71c.
 
 ## Releases
 
-Release 1.0 is the signed-off release. Release 1.1, the same chip with
-its rarely loaded registers behind clock gates (plan section 13), is open.
 The table gives each release with its commit and verdicts.
 
 | Release | Commit | Whole sign-off | Release bars | Workload power, typical |
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
-| 1.1, clock gating | open (first pass G01, flow of commit a9c1fed) | SIGNOFF FAIL in G01, 28 passed: crossings (register names, since fixed and passing) and record (holds 1.0's figures) | not run | 30.13 mW (G01) |
+| 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 
 Release 1.0 is rebuilt from its commit with
 
@@ -39,10 +36,22 @@ alone, so they are kept only at that commit (`flow/eco_lomf.mk`,
 
 ## Release 1.1 status
 
-Release 1.1 is open. Its RTL, its comparison with release 1.0 and a first
-full pass of its layout (run G01) have landed; it is not signed off, and
-no clean `make signoff` of it has run. What is closed and what is open is
-given below, with figures from run G01 unless noted.
+Release 1.1 is the chip of release 1.0 as handed off, the sticky
+loss-of-multiframe alarm included, with its rarely loaded registers
+behind clock gates (plan section 13). Its RTL is frozen at commit
+4b32b6e, the RTL of the first full pass (run G01); no RTL file has
+changed since. Run V11 (`runs/v11_release.rst`) built it with `make
+signoff` from an empty build folder. It passes its whole sign-off
+(SIGNOFF PASS, 29 checks) and the release bars (SIGNOFF PASS, 30 checks)
+with `signoff/pending` empty, so release 1.1 is signed off. One thing
+about that run is stated plainly in its record: `make signoff` started
+at commit ada54ff and was stopped at the start of the first ECO round,
+when the ECO's gate-group sizing landed (commit 904b71c, which changes
+only the ECO's files); it was then run again in the same folder at
+commit 904b71c, whose stamps rebuilt nothing before the ECO. So it is
+two `make` calls on one build folder, and the layout is the one that
+commit 904b71c makes. The commits after 904b71c change documents and
+records only.
 
 Closed:
 
@@ -53,51 +62,71 @@ Closed:
   `scan_en`) over 2,092 flops in `tsi_ctl`, `regs`, `egr_if` and
   `sts_ptr`, with the exclusions of plan section 13.2 and review rows
   R11-1 and R11-4 (specification sections 2.4, 3.9.1, 6.7, 7.8 and 8.5).
+  The layout holds 335 gate cells, since a gate whose flops lie far
+  apart is cloned.
 - The lockstep comparison with release 1.0 and the alarm change
-  (`make compare-1.0`, run K01) passes all eight runs, and fails on a
-  gate with a wrong enable.
-- The worst setup path of release 1.0, `vt_ptr_event` into
-  `pointer_count`, is gone: the events are registered beside the counter
-  and the count is read as before.
-- Workload power 30.13 mW at typical on the final layout (goal 36.4 mW,
-  release 1.0 48.61 mW): clock network 11.97, flops 7.36, macros 5.76,
-  pads 3.57, logic 1.46; static IR drop 0.354% (limit 1.6%); sign-off's
-  `goals` check passes (run G01).
-- Utilization 52.8% after placement (target 53%), 56.1% routed, with
-  1.0's outline, macro rows and pad ring; scan 8 chains of 477 to 478
-  flops with 2 lockup latches, shift simulation passing on the final
-  netlist; four-state reset simulation and MBIST passing on 1.1's
-  netlists.
-- Setup and hold met in every mode at slow and fast in sign-off's
-  `slack` check, gating checks included (63 of 63 items): setup +0.138 ns
-  in func and mbist, +0.053 ns in shift, hold +0.042 ns. DRC, LVS,
-  antenna, parasitics, electrical, clocks (116.6 ps of clock slew at the
-  register pins), gate simulation, RTL match, equivalence and mutants
-  pass in G01's whole sign-off, which ended SIGNOFF FAIL with 28 passed:
-  crossings failed on register names that the gates changed (named in
-  the configuration since, and passing on the same layout), and record
-  compares with release 1.0's figures. The layout repeats from stitching
-  on (run D01).
+  (`make compare-1.0`) passes all eight runs in run V11, and fails on a
+  gate with a wrong enable (run K01).
+- Workload power 30.62 mW at typical on the final layout, against the
+  goal of 36.4 mW and release 1.0's 48.61 mW (clock network 12.46, flops
+  7.37, macros 5.76, pads 3.57, logic 1.46 mW; static IR drop 0.362%
+  against 1.6%).
+- The clock tree (review row R11-2): every core register within
+  0.272 ns of the clock's mean at slow (limit 0.30 ns), gated and ungated
+  alike, and no clock pin over 0.113 ns of slew at typical, the gates'
+  clock pins included. The SRAM leads over each macro's own registers
+  are 0.556 to 0.774 ns at slow (R11-3).
+- The layout repeats: two builds gave the same databases from synthesis
+  to detailed routing (runs G02 and V11), and a second run of the ECO
+  rounds and the GDS from V11's routed database gave the same databases
+  and the same GDS. Global routing's database is the exception: its bytes
+  differ between builds while its placement, guides and access points
+  and the detailed route made from it are equal (cause not found).
 
 Open:
 
-- Clock tree (R11-2): on the routed layout the gated registers arrive
-  0.23 ns after the ungated ones at slow, one gated register is 0.516 ns
-  from the clock's mean against the project's 0.30 ns, and four gate clock
-  pins see 0.154 to 0.185 ns of slew at typical against 0.150 ns
-  (`make check-backend`). The cause is the drive-1 gate driving up to
-  eight buffers over 150 um (0.58 ns from its clock to its output). The
-  flow now limits each gate copy to four buffers within 80 um and sizes
-  the gates' tree in the ECO; that flow has been run through the clock
-  tree only.
 - Mutants in control logic: 16 of 20 against release 1.0's 19 of 20, and
-  branch coverage 99.48% against 99.74%. The bench is locked for this
-  release, so the survivors stay listed (`doc/verification.rst`).
-- Release 1.1 has had no sign-off with `--record`, no run with the
-  release bars, no hand-off views and no clean `make signoff`.
-  `doc/integration.rst` still gives release 1.0's power and IR figures.
-- Two builds of one commit through routing, compared stage by stage, and
-  the RTL freeze of 1.1 are still to come.
+  branch coverage 99.48% against 99.74%. Both pass sign-off's bars (14 of
+  20 and 90%), but they are below release 1.0's, and the bench is locked
+  for this release, so no test could be added; the survivors and their
+  reasons are in `doc/verification.rst` (group 2's AIS and LOP load
+  conditions need a run with AIS on a tributary of 16 to 23).
+- Global routing's database is not byte-equal between builds, although
+  everything after it is (cause not found).
+- Shift power was not analysed, and no tag marks the release.
+
+## Release 1.1 targets
+
+Figures below are from run V11, at commit 904b71c, on the final layout.
+Sign-off's figures are those of its run with `--record`.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.188 ns of setup slack, worst in func and mbist (`host_addr` into the read registers of `regs`); +0.291 ns in shift (`spi_miso`'s port budget) | run V11, `slack` | met |
+| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast (an SRAM address input, in every mode); +0.069 ns at slow | run V11, `slack` | met |
+| Clock-gate setup and hold | met in every mode | timed by the gate cell's setup and hold arcs on every gate's enable pin, inside sign-off's setup and hold items; all met (63 of 63 items) | run V11, `slack` | met |
+| Workload power, typical corner | at most 36.4 mW | 30.62 mW (release 1.0: 48.61 mW) | run V11, `power`, `goals` | met |
+| Static IR drop at the workload | 1.6% per rail | 0.362% on VDD, 0.340% on VSS, fed from the pads only | run V11, `ir` | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit (electrical, 28 items) | run V11, `electrical` | met |
+| Clock slew at the register pins | 150 ps at typical | sign-off 112.8 ps, 0 of 3,823 register pins over; project check 0.113 ns worst over 4,336 clock pins, the gates' own included | run V11, `clocks`, `make check-backend` | met |
+| Register arrivals about the clock's mean (R11-2) | 0.30 ns at slow | 0.272 ns worst; gated 2.016 to 2.498 ns, ungated 2.067 to 2.464 ns, mean 2.288 ns | run V11, `make check-backend` | met |
+| SRAM clock lead over its own registers (R11-3) | 0.5 to 0.9 ns at slow | 0.556 to 0.774 ns, no port register gated | run V11, `make check-backend` | met |
+| Utilization | 53% at freeze; at most 70% routed | 52.8% after global placement, 56.3% routed | run V11 | met |
+| Decap | 60% of empty row sites | 70.8% | run V11, `make check-backend` | met |
+| Spare cells | 2% of cell area, every cell within 150 um | 5.61%, 147.7 um | run V11, `make check-floorplan` | met |
+| Die area, outline, macro rows, pad ring | release 1.0's | 4,804,864 um2 (2,192 um square), floorplan checks pass | run V11, `make check-floorplan` | met |
+| Scan | 8 chains within 10 flops | 477 to 478 flops, 2 lockup latches; shift simulation passes on the final netlist | run V11, `make scan-sim` | met |
+| Reset | no control output unknown | none unknown (four-state), gate latches included | run V11, `make reset-sim` | met |
+| MBIST | all 14 macros | passes on the final netlist, and fails on an injected stuck bit | run V11, `make mbist-sim` | met |
+| Behaviour equal to release 1.0 with the alarm change | every port, every cycle | 8 of 8 bench runs in lockstep | run V11, `make compare-1.0` | met |
+| Signal routing on Metal1 to Metal5 | no signal above Metal5 | 26,428 nets, all on Metal1 to Metal5 | run V11, `make check-route-layers` | met |
+| DRC, LVS, antenna, parasitics | clean | clean; DRC clean on 863 rules apart from the 845 bond-pad markers that sign-off does not count | run V11 | met |
+| Equivalence, RTL match, crossings, structure, gate simulation | pass | pass; crossings 27 of 27 with the gated registers' names | run V11 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (release 1.0: 19 of 20) | run V11, `mutants` | met, below release 1.0 in control logic |
+| Coverage | 90% of lines and branches | 99.72% and 99.48% (release 1.0: 99.71% and 99.74%) | `coverage`, commit 4b32b6e | met |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | 14 figures recorded by run V11; `record` passes under the release bars (16 of 16) | run V11 | met |
+| Release bars | nothing open | SIGNOFF PASS, 30 passed, run V11 | run V11 | met |
+| CI time | about 20 minutes on `chip` | 1,147 s (19.1 minutes), CI's own run of commit ada54ff | CI section | met |
 
 ## Release 1.0 status
 
@@ -121,7 +150,7 @@ applicable), so the lock was compared in the main working copy on the same
 configuration (PASS on both levels). The
 alarm ECO's open net of run E02 was fixed at its cause in run E03.
 
-Figures below are from run C01, at commit 76eb01c, unless noted.
+Release 1.0's targets are given below, from run C01 at commit 76eb01c unless noted.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -248,9 +277,8 @@ runs to its end, and the target fails when any part fails. Scan stitching
 and the stages after placement are not built in CI. Limited to 4 cores,
 on a machine that was running an 8-thread layout at the same time, the
 whole target took 29.7 minutes of wall time and 74.5 minutes of CPU time.
-At the full sizing, CI's own run of commit 94d6326 on `chip` passed in
-753 s (12.6 minutes). With release 1.1's gates the bench runs take about
-1.5 times as long, and the comparison adds a build of about 10 minutes,
-so CI's time is to be measured again.
+CI's own run of commit ada54ff on `chip`, with release 1.1's gated bench
+runs, its mutants and the lockstep comparison, passed in 1,147 s (19.1
+minutes), against 753 s for release 1.0's commit 94d6326.
 
 `build/` holds every generated file and is not part of the repository.
