@@ -40,6 +40,7 @@ include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/eco_clear.mk
 
 # ======================================================================
 # Continuous integration and sign-off
