@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-route-layers report-endpoints views signoff clean
+.PHONY: all lint bench function ci ci-checks check-route-layers check-spares shift-power report-endpoints views signoff clean
 
 all: bench
 
@@ -91,45 +91,90 @@ ci-checks:
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
+# Spares left unused for the next metal-only change, on any routed level
+# such as SPARES_DB=build/eco_clear/clear.odb
+SPARES_DB ?= build/mayfly_tsi/$(GDS_SOURCE).odb
+
+check-spares: $(SPARES_DB)
+	CHECK_DB=$< openroad -no_init -exit -threads 1 scripts/check_spares.tcl
+
 # Ten worst setup and hold endpoints by class, and the port slacks, for
 # each mode and corner of the repaired layout, each in a session of its own
-ENDPOINT_REPORTS = $(foreach m,func shift mbist,$(foreach c,slow fast,build/mayfly_tsi/reports/endpoints_$(m)_$(c).rpt))
+ENDPOINT_DIR     ?= build/mayfly_tsi
+ENDPOINT_STAGE   ?= $(GDS_SOURCE)
+ENDPOINT_REPORTS = $(foreach m,func shift mbist,$(foreach c,slow fast,$(ENDPOINT_DIR)/reports/endpoints_$(m)_$(c).rpt))
 
 report-endpoints: $(ENDPOINT_REPORTS)
 
-build/mayfly_tsi/reports/endpoints_%.rpt: build/mayfly_tsi/$(GDS_SOURCE).odb build/mayfly_tsi/$(GDS_SOURCE)_slow.spef scripts/report_endpoints.tcl
+$(ENDPOINT_DIR)/reports/endpoints_%.rpt: $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).odb $(ENDPOINT_DIR)/$(ENDPOINT_STAGE)_slow.spef scripts/report_endpoints.tcl
 	mkdir -p $(@D)
-	mode_corner=$*; CHECK_DB=build/mayfly_tsi/$(GDS_SOURCE).odb CHECK_SPEF=build/mayfly_tsi/$(GDS_SOURCE) \
+	mode_corner=$*; CHECK_DB=$(ENDPOINT_DIR)/$(ENDPOINT_STAGE).odb CHECK_SPEF=$(ENDPOINT_DIR)/$(ENDPOINT_STAGE) \
 	  REPORT_MODE=$${mode_corner%_*} REPORT_CORNER=$${mode_corner##*_} \
 	  openroad -no_init -exit -threads 2 scripts/report_endpoints.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E '^(setup|hold|ports|  )' $@.log > $@
 
+# A routed level's simulation netlist, database and typical parasitics,
+# for example SHIFT_POWER_DIR=build/eco_clear SHIFT_POWER_STAGE=clear
+SHIFT_POWER_DIR     ?= $(FLOW_BUILD_DIR)
+SHIFT_POWER_STAGE   ?= eco
+SHIFT_POWER_OUT     ?= $(SHIFT_POWER_DIR)/shift_power
+SHIFT_POWER_THREADS ?= 4
+SHIFT_POWER_BASE     = $(SHIFT_POWER_DIR)/$(SHIFT_POWER_STAGE)
+
+# The scan shift bench with its random pattern, dumped once the chains
+# are full, then the typical corner's power from that dump
+shift-power: $(SHIFT_POWER_BASE)_sim.v $(SHIFT_POWER_BASE).odb $(SHIFT_POWER_BASE)_typ.spef $(SCAN_CHAINS) \
+             $(GATESIM_DIR)/sg13g2_stdcell_q.v
+	mkdir -p $(SHIFT_POWER_OUT)
+	tclsh scripts/gatesim/chain_checks.tcl $(SCAN_CHAINS) $(SHIFT_POWER_OUT)/scan_chains.svh
+	$(IVERILOG) -I $(SHIFT_POWER_OUT) -o $(SHIFT_POWER_OUT)/shift_dump.vvp scripts/gatesim/scan_shift_tb.sv \
+	  scripts/gatesim/shift_dump.sv $(SHIFT_POWER_BASE)_sim.v $(GATE_MODELS) $(SRAM_CORE) \
+	  > $(SHIFT_POWER_OUT)/shift_dump_build.log 2>&1 || \
+	  { grep -v "sorry: ifnone" $(SHIFT_POWER_OUT)/shift_dump_build.log; exit 1; }
+	vvp -n $(SHIFT_POWER_OUT)/shift_dump.vvp +dump=$(SHIFT_POWER_OUT)/shift.vcd > $(SHIFT_POWER_OUT)/shift_dump.log
+	grep -v "^VCD info" $(SHIFT_POWER_OUT)/shift_dump.log
+	grep -q "^SHIFT DUMP PASS" $(SHIFT_POWER_OUT)/shift_dump.log
+	POWER_DB=$(SHIFT_POWER_BASE).odb POWER_SPEF=$(SHIFT_POWER_BASE)_typ.spef POWER_VCD=$(SHIFT_POWER_OUT)/shift.vcd \
+	  POWER_OUT=$(SHIFT_POWER_OUT) openroad -no_init -exit -threads $(SHIFT_POWER_THREADS) scripts/shift_power.tcl \
+	  > $(SHIFT_POWER_OUT)/shift_power.log 2>&1 || \
+	  { grep -v STA-1212 $(SHIFT_POWER_OUT)/shift_power.log | tail -20; exit 1; }
+	grep -E "^(Nets annotated|Clock activity|shift power)" $(SHIFT_POWER_OUT)/shift_power.log
+
 # Hand-off views come from the post-ECO layout (flow/handoff.mk)
 views: handoff
 
-# The chip from a clean checkout to GDS, the project's own checks, then
-# the whole sign-off, which writes its figures to the record, and the
-# hand-off views. With nothing pending, sign-off runs once more with the
-# release bars, which compare the figures with the record and cannot
-# write it. A failing check does not stop the ones after it, and fails
-# the target.
-SIGNOFF_JOBS ?= 8
+# Release 1.2 from a clean checkout: release 1.1's layout, its recorded
+# sums, the alarm-clear change on its spares, then the project's checks
+# and the whole sign-off of both levels, each followed by the release
+# bars while nothing is pending, and the hand-off views of the changed
+# chip. The two levels' sign-off runs side by side with the checks. A
+# failing check does not stop the ones after it, and fails the target.
+SIGNOFF_JOBS ?= 6
 
 signoff:
 	$(MAKE) gds
+	$(MAKE) eco-clear eco-clear-src
+	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k check-floorplan check-backend check-route-layers || status=1; \
-	$(MAKE) -k scan-sim reset-sim SCAN_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
-	$(MAKE) mbist-sim MBIST_NETLIST=build/mayfly_tsi/$(GDS_SOURCE)_sim.v || status=1; \
-	$(MAKE) -j 3 report-endpoints || status=1; \
-	$(MAKE) compare-1.0 || status=1; \
-	mkdir -p build/signoff; \
 	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo yes); \
-	{ signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/mayfly_tsi.log 2>&1 && \
-	  { [ -z "$$release" ] || signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release \
-	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } || status=1; \
-	tail -n 30 build/signoff/mayfly_tsi*.log; \
-	$(MAKE) handoff || status=1; \
+	level() { \
+	  signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$$1.log 2>&1 && \
+	  { [ -z "$$release" ] || signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --release \
+	      --out build/signoff/$$1_release > build/signoff/$$1_release.log 2>&1; }; \
+	}; \
+	level mayfly_tsi & base_level=$$!; \
+	level mayfly_tsi_clear & clear_level=$$!; \
+	$(MAKE) -k check-floorplan check-clear check-spares SPARES_DB=build/eco_clear/clear.odb || status=1; \
+	$(MAKE) -k clear-sims || status=1; \
+	$(MAKE) -k clear-endpoints || status=1; \
+	$(MAKE) shift-power SHIFT_POWER_DIR=build/eco_clear SHIFT_POWER_STAGE=clear GATESIM_DIR=build/eco_clear/gatesim || status=1; \
+	$(MAKE) compare-1.0 || status=1; \
+	$(MAKE) eco-clear-compare || status=1; \
+	wait $$base_level || status=1; \
+	wait $$clear_level || status=1; \
+	tail -n 12 build/signoff/mayfly_tsi*.log; \
+	$(MAKE) handoff HANDOFF_SRC=build/eco_clear HANDOFF_STAGE=clear HANDOFF_CHAINS=build/mayfly_tsi/scan_chains.txt \
+	  GATESIM_DIR=build/eco_clear/gatesim || status=1; \
 	exit $$status
 
 ci:

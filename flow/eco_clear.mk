@@ -17,7 +17,7 @@ BASE_SUMS   = flow/release_1_1.sha256
 CLEAR_STAMP = $(CLEAR_DIR)/stamps
 
 .PHONY: eco-clear eco-clear-src eco-clear-synth eco-clear-base eco-clear-route eco-clear-gds \
-        check-base-xor eco-clear-bench eco-clear-function eco-clear-compare
+        check-base-xor check-clear clear-sims clear-endpoints eco-clear-bench eco-clear-function eco-clear-compare
 
 eco-clear: eco-clear-synth check-base-xor $(CLEAR_DIR)/clear_sim.v
 
@@ -129,5 +129,28 @@ $(CLEAR_DIR)/logs/check_base_xor.log: $(BASE_DIR)/$(GDS_SOURCE).gds $(CLEAR_DIR)
 	klayout -zz -r scripts/check_base_xor.py -rd frozen=$(BASE_DIR)/$(GDS_SOURCE).gds -rd eco=$(CLEAR_DIR)/clear.gds \
 	  > $@.part; status=$$?; cat $@.part; [ $$status -eq 0 ] || exit 1
 	mv $@.part $@
+
+# ======================================================================
+# Project checks on the ECO's database and netlist
+# ======================================================================
+
+CLEAR_DB   = $(CLEAR_DIR)/clear
+CLEAR_OPENROAD = openroad -no_init -exit -threads $(CLEAR_THREADS)
+
+check-clear: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
+	CHECK_DB=$(CLEAR_DB).odb $(CLEAR_OPENROAD) scripts/check_utilization.tcl
+	CHECK_DB=$(CLEAR_DB).odb $(CLEAR_OPENROAD) scripts/check_decap.tcl
+	CHECK_DB=$(CLEAR_DB).odb CHECK_SPEF=$(CLEAR_DB) $(CLEAR_OPENROAD) scripts/check_clocks.tcl
+	python3 scripts/check_route_layers.py $(CLEAR_DB).def
+
+# Scan shift and MBIST on the ECO's netlist, the reset run on its synthesis
+clear-sims: $(CLEAR_DB)_sim.v $(BASE_DIR)/scan_chains.txt
+	status=0; \
+	$(MAKE) -k scan-sim reset-sim mbist-sim GATESIM_DIR=$(CLEAR_DIR)/gatesim SCAN_CHAINS=$(BASE_DIR)/scan_chains.txt \
+	  SCAN_NETLIST=$(CLEAR_DB)_sim.v MBIST_NETLIST=$(CLEAR_DB)_sim.v RESET_NETLIST=$(CLEAR_DIR)/synth.v || status=1; \
+	exit $$status
+
+clear-endpoints: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
+	$(MAKE) -j 3 report-endpoints ENDPOINT_DIR=$(CLEAR_DIR) ENDPOINT_STAGE=clear
 
 endif
