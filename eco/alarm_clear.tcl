@@ -14,7 +14,15 @@
 # inputs. Only short nets beside the alarm registers are routed again,
 # since the state's buffered copies run to the pad ring.
 
-foreach {bit group} {0 spare_06_06  1 spare_07_07  2 spare_06_07  3 spare_07_06} {
+# Spares of the four groups nearest the event flops. In spare_07_07 the
+# second NAND2 is taken: with the first taken, the farthest cell would be
+# 150.7 um from an unused NAND2, and with the second it stays 144.8 um.
+foreach {bit inverter mux nand} {
+  0 spare_06_06_inv0 spare_06_06_mux0 spare_06_06_nand0
+  1 spare_07_07_inv0 spare_07_07_mux0 spare_07_07_nand1
+  2 spare_06_07_inv0 spare_06_07_mux0 spare_06_07_nand0
+  3 spare_07_06_inv0 spare_07_06_mux0 spare_07_06_nand0
+} {
   set event    [eco_cell "u_core.u_regs.alarm_event\\\[$bit\\\]\$_DFF_PN0_"]
   set previous [eco_cell "u_core.u_regs.alarm_prev\\\[$bit\\\]\$_DFF_PN0_"]
   set state    [eco_cell "u_core.u_regs.alarm_state\\\[$bit\\\]\$_DFF_PN0_"]
@@ -36,10 +44,9 @@ foreach {bit group} {0 spare_06_06  1 spare_07_07  2 spare_06_07  3 spare_07_06}
   }
   puts "Bit $bit: set term [$term getName], state inverse [$state_n getName] from [$inverse getName], kept [$kept_n getName]"
 
-  # Spares, one of each kind from the group
-  set inverter [eco_take_spare ${group}_inv0]
-  set mux      [eco_take_spare ${group}_mux0]
-  set nand     [eco_take_spare ${group}_nand0]
+  set inverter [eco_take_spare $inverter]
+  set mux      [eco_take_spare $mux]
+  set nand     [eco_take_spare $nand]
 
   set d    [eco_release_output $term]
   set copy [eco_new_net eco_clear_state$bit]
