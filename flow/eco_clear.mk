@@ -42,4 +42,13 @@ eco-clear-function: $(CLEAR_DIR)/design.json
 	signoff run $(CLEAR_CONFIG) --only lock,design,bench,coverage,mutants -j $(CLEAR_THREADS) \
 	  --out $(CLEAR_DIR)/signoff-function
 
+# Lockstep comparison with release 1.0's RTL and the same change. It runs
+# inside the copy, so that the patched design.json, bench and reference
+# are the ones compared, the new run included.
+CLEAR_COMPARE_JOBS ?= 4
+
+eco-clear-compare: $(CLEAR_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(CLEAR_SRC) -f scripts/compare/compare.mk compare-1.0 \
+	  COMPARE_OUT=$(abspath $(CLEAR_DIR))/compare COMPARE_JOBS=$(CLEAR_COMPARE_JOBS)
+
 endif
