@@ -49,7 +49,6 @@ eco-clear-function: $(CLEAR_DIR)/design.json
 	signoff run $(CLEAR_CONFIG) --only lock,design,bench,coverage,mutants -j $(CLEAR_THREADS) \
 	  --out $(CLEAR_DIR)/signoff-function
 
-# ======================================================================
 # Netlist of the patched RTL
 # ======================================================================
 
@@ -143,14 +142,24 @@ check-clear: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
 	CHECK_DB=$(CLEAR_DB).odb CHECK_SPEF=$(CLEAR_DB) $(CLEAR_OPENROAD) scripts/check_clocks.tcl
 	python3 scripts/check_route_layers.py $(CLEAR_DB).def
 
-# Scan shift and MBIST on the ECO's netlist, the reset run on its synthesis
+# Scan shift, reset and MBIST on the ECO's netlist
 clear-sims: $(CLEAR_DB)_sim.v $(BASE_DIR)/scan_chains.txt
 	status=0; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim GATESIM_DIR=$(CLEAR_DIR)/gatesim SCAN_CHAINS=$(BASE_DIR)/scan_chains.txt \
-	  SCAN_NETLIST=$(CLEAR_DB)_sim.v MBIST_NETLIST=$(CLEAR_DB)_sim.v RESET_NETLIST=$(CLEAR_DIR)/synth.v || status=1; \
+	  SCAN_NETLIST=$(CLEAR_DB)_sim.v MBIST_NETLIST=$(CLEAR_DB)_sim.v RESET_NETLIST=$(CLEAR_DB)_sim.v || status=1; \
 	exit $$status
 
 clear-endpoints: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
 	$(MAKE) -j 3 report-endpoints ENDPOINT_DIR=$(CLEAR_DIR) ENDPOINT_STAGE=clear
+=======
+# Lockstep comparison with release 1.0's RTL and the same change. It runs
+# inside the copy, so that the patched design.json, bench and reference
+# are the ones compared, the new run included.
+CLEAR_COMPARE_JOBS ?= 4
 
+eco-clear-compare: $(CLEAR_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(CLEAR_SRC) -f scripts/compare/compare.mk compare-1.0 \
+	  COMPARE_OUT=$(abspath $(CLEAR_DIR))/compare COMPARE_JOBS=$(CLEAR_COMPARE_JOBS)
+
+# ===============================================================
 endif
