@@ -49,6 +49,7 @@ eco-clear-function: $(CLEAR_DIR)/design.json
 	signoff run $(CLEAR_CONFIG) --only lock,design,bench,coverage,mutants -j $(CLEAR_THREADS) \
 	  --out $(CLEAR_DIR)/signoff-function
 
+# ======================================================================
 # Netlist of the patched RTL
 # ======================================================================
 
@@ -151,7 +152,7 @@ clear-sims: $(CLEAR_DB)_sim.v $(BASE_DIR)/scan_chains.txt
 
 clear-endpoints: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
 	$(MAKE) -j 3 report-endpoints ENDPOINT_DIR=$(CLEAR_DIR) ENDPOINT_STAGE=clear
-=======
+
 # Lockstep comparison with release 1.0's RTL and the same change. It runs
 # inside the copy, so that the patched design.json, bench and reference
 # are the ones compared, the new run included.
@@ -161,5 +162,4 @@ eco-clear-compare: $(CLEAR_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(CLEAR_SRC) -f scripts/compare/compare.mk compare-1.0 \
 	  COMPARE_OUT=$(abspath $(CLEAR_DIR))/compare COMPARE_JOBS=$(CLEAR_COMPARE_JOBS)
 
-# ===============================================================
 endif
