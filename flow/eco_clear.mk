@@ -17,7 +17,7 @@ BASE_SUMS   = flow/release_1_1.sha256
 CLEAR_STAMP = $(CLEAR_DIR)/stamps
 
 .PHONY: eco-clear eco-clear-src eco-clear-synth eco-clear-base eco-clear-route eco-clear-gds \
-        check-base-xor check-clear clear-sims clear-endpoints eco-clear-bench eco-clear-function eco-clear-compare
+        check-base-xor check-clear clear-sims clear-endpoints eco-clear-image eco-clear-bench eco-clear-function eco-clear-compare
 
 eco-clear: eco-clear-synth check-base-xor $(CLEAR_DIR)/clear_sim.v
 
@@ -152,6 +152,15 @@ clear-sims: $(CLEAR_DB)_sim.v $(BASE_DIR)/scan_chains.txt
 
 clear-endpoints: $(CLEAR_DB).odb $(CLEAR_DB)_slow.spef
 	$(MAKE) -j 3 report-endpoints ENDPOINT_DIR=$(CLEAR_DIR) ENDPOINT_STAGE=clear
+
+# Pictures of the changed chip: the whole die, and the edited wiring
+# against the base around the alarm registers
+CLEAR_IMAGE_BOX ?= 1290,1300,1490,1500
+
+eco-clear-image: $(CLEAR_DIR)/clear.gds flow/eco_image.py
+	$(MAKE) layout-image FLOW_BUILD_DIR=$(CLEAR_DIR) GDS_SOURCE=clear
+	klayout -zz -r flow/eco_image.py -rd base=$(BASE_DIR)/eco_merged.gds -rd eco=$(CLEAR_DIR)/clear_merged.gds \
+	  -rd box=$(CLEAR_IMAGE_BOX) -rd out_file=$(CLEAR_DIR)/layout_edit.png -rd size=600
 
 # Lockstep comparison with release 1.0's RTL and the same change. It runs
 # inside the copy, so that the patched design.json, bench and reference
