@@ -170,6 +170,7 @@ signoff:
 	$(MAKE) shift-power SHIFT_POWER_DIR=build/eco_clear SHIFT_POWER_STAGE=clear GATESIM_DIR=build/eco_clear/gatesim || status=1; \
 	$(MAKE) compare-1.0 || status=1; \
 	$(MAKE) eco-clear-compare || status=1; \
+	$(MAKE) eco-clear-image || status=1; \
 	wait $$base_level || status=1; \
 	wait $$clear_level || status=1; \
 	tail -n 12 build/signoff/mayfly_tsi*.log; \
