@@ -47,25 +47,37 @@ include flow/eco_clear.mk
 # ======================================================================
 
 # Cores of the 15-core CI machine for each part of ci-checks
-CI_FLOW_CORES    ?= 2
-CI_FUNCTION_JOBS ?= 2
-CI_MUTANT_JOBS   ?= 11
-CI_COMPARE_JOBS  ?= 2
-CI_OUT           ?= build/signoff
+CI_FLOW_CORES          ?= 2
+CI_FUNCTION_JOBS       ?= 2
+CI_MUTANT_JOBS         ?= 11
+CI_COMPARE_JOBS        ?= 2
+CI_CLEAR_BENCH_JOBS    ?= 1
+CI_CLEAR_COVERAGE_JOBS ?= 2
+CI_OUT                 ?= build/signoff
 
 # Function checks beside the flow through placement with its floorplan and
 # constraint checks. The mutants run in a sign-off run of their own, since
-# one run builds its benches one after another. Every part runs to its end,
-# and any failure fails the target.
+# one run builds its benches one after another, and so do the bench and
+# the coverage of the alarm-clear level on its patched copy. Every part runs
+# to its end, and any failure fails the target.
 ci-checks:
 	@mkdir -p $(CI_OUT)
-	@$(SIGNOFF) --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/ci-function \
+	@failed=; clear_bench_job=; clear_coverage_job=; \
+	$(SIGNOFF) --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/ci-function \
 	  > $(CI_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(SIGNOFF) --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_OUT)/ci-mutants \
 	  > $(CI_OUT)/ci-mutants.log 2>&1 & mutant_job=$$!; \
 	$(MAKE) compare-1.0 COMPARE_JOBS=$(CI_COMPARE_JOBS) > $(CI_OUT)/ci-compare.log 2>&1 & compare_job=$$!; \
-	trap 'kill $$function_job $$mutant_job $$compare_job 2>/dev/null' INT TERM; \
-	failed=; \
+	if $(MAKE) --no-print-directory eco-clear-src > $(CI_OUT)/ci-clear-source.log 2>&1; then \
+	  signoff run $(CLEAR_CONFIG) --only lock,design,bench -j $(CI_CLEAR_BENCH_JOBS) --out $(CI_OUT)/ci-clear-bench \
+	    > $(CI_OUT)/ci-clear-bench.log 2>&1 & clear_bench_job=$$!; \
+	  signoff run $(CLEAR_CONFIG) --only coverage -j $(CI_CLEAR_COVERAGE_JOBS) --out $(CI_OUT)/ci-clear-coverage \
+	    > $(CI_OUT)/ci-clear-coverage.log 2>&1 & clear_coverage_job=$$!; \
+	else \
+	  failed="$$failed clear-source"; \
+	  cat $(CI_OUT)/ci-clear-source.log; \
+	fi; \
+	trap 'kill $$function_job $$mutant_job $$compare_job $$clear_bench_job $$clear_coverage_job 2>/dev/null' INT TERM; \
 	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
 	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
 	    $(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed check-floorplan"; \
@@ -83,6 +95,12 @@ ci-checks:
 	cat $(CI_OUT)/ci-mutants.log; \
 	wait $$compare_job || failed="$$failed compare"; \
 	tail -n 12 $(CI_OUT)/ci-compare.log; \
+	if [ -n "$$clear_bench_job" ]; then \
+	  wait $$clear_bench_job || failed="$$failed clear-bench"; \
+	  cat $(CI_OUT)/ci-clear-bench.log; \
+	  wait $$clear_coverage_job || failed="$$failed clear-coverage"; \
+	  cat $(CI_OUT)/ci-clear-coverage.log; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "ci-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "ci-checks: PASS"
 
