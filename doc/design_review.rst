@@ -211,3 +211,77 @@ and that test's result. A row stays open until its test exists and passes.
      - ``make compare-1.0`` (runs K01 and V11)
      - pass on the gated RTL, 8 of 8 runs (run V11); fails on a scratch
        gate of the idle counter and of the slot timer (run K01)
+   * - R12-1
+     - Routed again to reach two new loads, an alarm state net ran a
+       Metal4 antenna ratio of 481 against 200 in release 1.0, its jumper
+       step found no detailed route to act on, and a rerouted pad net once
+       ended 350 um short of its pad with no violation reported.
+     - serious
+     - The change taps each state through the inverter that already
+       feeds the replaced cell, with a spare inverter for the true copy,
+       so only short nets beside the alarm registers are routed again.
+       ``flow/eco_metal.tcl`` stops on an edited net that reaches a pad or
+       port, routes the edited nets on Metal2 to Metal4, mends antennas
+       with jumpers alone after the detailed route, and stops on any
+       antenna left and on any net in parts after extraction.
+       ``flow/eco_wires.py`` stops on an edited wire above Metal4.
+     - the ECO's own stops; sign-off's ``antenna``, ``routing``, ``lvs``
+       and ``parasitics`` on the level ``mayfly_tsi_clear``
+     - pass in run E04: 36 nets routed again, none on a pad or port,
+       2,354 um of wire on Metal1 to Metal4, no antenna violation, so no
+       jumper was needed, and the 24 nets with loads whole after
+       extraction; ``eco_wires.py`` fails on a net moved above its top
+       layer and on a net missing from the DEF
+   * - R12-2
+     - Global routing's database differs in bytes between builds, so a
+       gate on every stage database would stop every clean build before
+       the change.
+     - serious
+     - The gate compares the base's ``eco.odb`` and merged GDS alone with
+       their full SHA-256 sums from run V11's build
+       (``flow/release_1_1.sha256``), before the change starts.
+     - ``make eco-clear-base``, inside ``make signoff``
+     - pass on the base of run E04 (both sums equal); stops with
+       ``eco_merged.gds: FAILED`` and "the base is not release 1.1's
+       recorded layout" on a merged GDS with one byte appended (run E04)
+   * - R12-3
+     - With the change in the main line's RTL, ``make signoff`` would
+       build new base layers and describe that chip, not the ECO's, in
+       its checks, simulations and hand-off.
+     - serious
+     - The main line's sources stay release 1.1's. The change is
+       ``eco/alarm_clear.patch``, applied to a copy with its own
+       synthesis and the level ``mayfly_tsi_clear``, and the project's
+       checks, simulations and hand-off run on the ECO's database and
+       netlist.
+     - ``make signoff`` (both levels); scan shift, reset and MBIST
+       simulations on ``clear_sim.v``
+     - pass in run E04: scan shift, four-state reset and MBIST pass on the
+       ECO's netlist, and the hand-off views are built from the ECO's
+       database with the pinout equal to the committed one
+   * - R12-4
+     - Taking the spares nearest the alarm flops empties groups of a
+       kind, while the floorplan check counts every spare on the placed
+       database and would still report release 1.1's share and reach.
+     - serious
+     - At most one cell of each kind from a group (``eco_take_spare``
+       stops otherwise), and ``scripts/check_spares.tcl`` judges the
+       unused spares on the ECO's database, a spare counting as unused
+       only while its inputs are on its own tie net and its output is
+       open.
+     - ``make check-spares`` on the ECO's database
+     - pass in run E04: 972 of 984 spares unused, 4.91% of cell area,
+       every cell within 147.9 um of a group that still holds an unused
+       spare of each kind; fails at 212.2 um for MUX2 when both MUX2 of
+       the two groups nearest the alarm flops are used
+   * - R12-5
+     - Raising and clearing LOF needs a reframe, and every bench run goes
+       through coverage, every mutant and the lockstep comparison, so an
+       unbudgeted run adds an eighth to each job, with CI at 19.1
+       minutes.
+     - serious
+     - The run ``alarm_clear`` is budgeted at about the length of an
+       existing run, and CI runs the patched level's bench beside the
+       main one, with no check dropped.
+     - CI's own time, given in the README
+     - open: see the README's CI section
