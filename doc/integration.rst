@@ -12,14 +12,18 @@ IHP SG13G2 die of 2,192 um square with 64 pads, a 116.64 MHz core clock,
 an SPI host port and 14 SRAM macros. The pad order, pad cells and bond pad
 centres are given in the pinout, section 1.
 
-This document describes release 1.1. Its ports behave exactly as those
-of release 1.0 as handed off, cycle by cycle, with the loss-of-multiframe
-alarm held until it is read: ``ALARM`` bit 4 and the pin ``alarm_lomf``
-are set while any tributary in use is in LOMF and stay set until the host
-reads ``ALARM``. Release 1.1 clocks its rarely loaded registers through
-clock gates, which lowers the workload power (section 10) and changes
-nothing that a board or a tester sees, apart from the capture behaviour
-given in section 9.2.
+This document describes release 1.2, which is release 1.1's layout with
+one metal-only change: ``ALARM_EVENT`` bits 0 to 3 are set when their
+alarm clears as well as when it is raised (section 7.1). Release 1.1's
+ports behave exactly as those of release 1.0 as handed off, cycle by
+cycle, with the loss-of-multiframe alarm held until it is read:
+``ALARM`` bit 4 and the pin ``alarm_lomf`` are set while any tributary in
+use is in LOMF and stay set until the host reads ``ALARM``. Release 1.1
+clocks its rarely loaded registers through clock gates, which lowers the
+workload power (section 10) and changes nothing that a board or a tester
+sees, apart from the capture behaviour given in section 9.2. Release 1.2
+changes nothing at the pins but ``irq_n``, which now also falls on the
+clear of an enabled alarm.
 
 2. Supplies
 ===========
@@ -460,6 +464,57 @@ is low while any bit of ``ALARM_EVENT & IRQ_ENABLE`` is set. The alarm
 pins carry the ``ALARM`` state bits, ``alarm_lomf`` held until ``ALARM``
 is read.
 
+7.1 Alarm events
+----------------
+
+In release 1.2 software learns of both edges of an alarm from
+``ALARM_EVENT`` and ``irq_n``, without polling ``ALARM``. A protection
+switch can revert, and an alarm lamp go out, on the clear event. The
+register's bits are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Alarm
+     - Release 1.1 sets it on
+     - Release 1.2 sets it on
+   * - 0
+     - LOS
+     - raise
+     - raise and clear
+   * - 1
+     - LOP
+     - raise
+     - raise and clear
+   * - 2
+     - AIS
+     - raise
+     - raise and clear
+   * - 3
+     - LOF
+     - raise
+     - raise and clear
+   * - 4
+     - LOMF, held until ``ALARM`` is read
+     - raise
+     - raise
+   * - 5, 6
+     - bus events
+     - each event
+     - each event
+
+A bit is set one core cycle after its ``ALARM`` state bit changes, and
+``irq_n`` falls one cycle later if the bit is enabled in ``IRQ_ENABLE``.
+LOMF gives no event when a read of ``ALARM`` clears it, since that event
+would interrupt the read that caused it. ``ALARM_EVENT`` stays
+write-one-to-clear. A clearing write in the cycle in which an event sets
+the same bit leaves the bit set, so no raise or clear is lost. An
+interrupt handler should therefore read ``ALARM_EVENT``, clear the bits
+that it read, and then read ``ALARM`` for the present state. An alarm
+that is raised and cleared between two reads shows as its event bit set
+with the state bit low.
+
 8. Board loads and drivers
 ==========================
 
@@ -695,20 +750,62 @@ figures of the final layout are given in the table below.
      - 0.340%, 4.08 mV
      - 1.6%
 
-These are sign-off's figures for the final layout of run V11. Between
+These are sign-off's figures for the final layout of release 1.1, run
+V11. Release 1.2's layout, with the alarm-clear change on spare cells,
+gives 30.63 mW in run E04. Between
 loads, a gated flop and the leaf buffers under its gate are not clocked,
 which is where the saving over release 1.0 comes from. In scan shift
-every gate is open and every flop is clocked on each shift cycle. Shift
-power was not analysed.
+every gate is open and every flop is clocked on each shift cycle.
+
+The tester's supply must carry the scan-shift power, which is given in
+the table below at 25 MHz and the typical corner. The activity is that of
+the scan shift simulation on the final netlist, random bits shifted
+through every chain, taken over 485 cycles once all chains are full, with
+about half of the flops toggling each cycle. ``make shift-power`` reads
+that activity with the extracted parasitics of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Scan shift, 25 MHz
+     - Workload, 116.64 MHz
+   * - Clock network
+     - 4.38 mW
+     - 12.46 mW
+   * - Flops and latches
+     - 8.20 mW
+     - 7.37 mW
+   * - Logic
+     - 2.44 mW
+     - 1.46 mW
+   * - SRAM macros
+     - 4.61 mW
+     - 5.76 mW
+   * - Pads
+     - 11.73 mW
+     - 3.57 mW
+   * - Total
+     - 31.36 mW
+     - 30.62 mW
+
+These shift figures are from run E04 on release 1.2's netlist (31.35 mW
+on release 1.1's). Every output pad follows a scan flop and toggles at
+random, into the board loads of section 8 (10 pF on ``tx_*``, 5 pF on the
+host and status pins), so the pads are over a third of the figure; a
+tester's lighter loads give less. The SRAMs are enabled from scan flops
+and access at random in about half of the cycles. Capture cycles are not
+included.
 
 11. Hand-off views
 ==================
 
 Every view is written from the database of the final layout, and none
-is kept in the repository. ``make handoff`` writes the views below into
-``build/mayfly_tsi/views``, runs the scan shift and MBIST simulations on the
-netlist of that database, and lists every file with its SHA-256 sum in
-``SHA256SUMS``.
+is kept in the repository. ``make signoff`` writes the views of release
+1.2 below into ``build/eco_clear/views`` from the ECO's database, runs the
+scan shift and MBIST simulations on the netlist of that database, and
+lists every file with its SHA-256 sum in ``SHA256SUMS``. ``make handoff``
+alone writes release 1.1's into ``build/mayfly_tsi/views``.
 
 .. list-table::
    :header-rows: 1
@@ -751,6 +848,11 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-None for a board or test engineer. Release 1.1 passes its whole sign-off
-and the release bars in run V11, built from an empty build folder. The
-slack, scan, power and IR figures of this document come from that run.
+Release 1.2 is not yet signed off: its release run, one ``make signoff``
+from a clean checkout that rebuilds release 1.1's layout, checks its
+recorded sums, makes the change and signs off both levels with the
+release bars, has not been made. Its ECO level passes its whole sign-off
+in run E04, on a copy of run V11's build, and release 1.1 passes its whole
+sign-off and the release bars in run V11. The slack, scan and IR figures
+of this document come from run V11, the alarm-event behaviour and the
+scan-shift power from release 1.2 and run E04.

@@ -269,6 +269,67 @@ gives the surviving mutants of release 1.1 and why no run catches them.
        its synchronizer before the capture window opens, so the capture
        takes the same data. This was reasoned and not shown by a run.
 
+5.1 Release 1.2
+---------------
+
+Release 1.2 sets ``ALARM_EVENT`` bits 0 to 3 on the clear of an alarm as
+well as on its raise. Its bench is the patch ``eco/alarm_clear.patch``
+over this bench, which adds the run ``alarm_clear`` and lets the run
+``spi`` expect the clear events of AIS and LOP. The run holds the line
+clock to raise LOS from missing bytes (200 cycles raise nothing, 1,400
+cycles raise it 257 to 280 cycles after the last edge), raises AIS on
+tributaries 16 to 22 and LOP on tributary 23 of group 2, and raises and
+clears LOF through a reframe. A cycle model of ``ALARM_EVENT``,
+``IRQ_ENABLE`` and ``irq_n`` built from the specification is compared
+with ``irq_n`` in every core cycle and with every read. Clearing writes
+land one cycle before, in and one cycle after both the raise and the
+clear of LOS, and every bit is raised and cleared with its ``IRQ_ENABLE``
+bit on and off. The run is 631,200 core cycles (5.41 ms), against a
+median of 6.27 ms for the eight runs before it.
+
+On release 1.1's RTL with the patched bench (sign-off's ``bench`` on the
+patched level with release 1.1's ``rtl/regs.sv`` in the copy) the run
+fails at the clear of LOS after power-on, and ``spi`` fails too:
+
+.. code-block:: text
+
+   fail run/test=spi: BENCH FAIL, after: [1547271000] ERROR ALARM_EVENT.AIS not set by the end of AIS (0002)
+   fail run/test=alarm_clear: BENCH FAIL, after: [250498000] ERROR irq_n 1 in cycle 29216, with ALARM_EVENT 01 and IRQ_ENABLE 7f in cycle 29215
+
+The two levels' mutants and coverage are given in the table below, from
+sign-off's ``mutants`` and ``coverage`` with 30 mutants over all modules
+and 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+     - Lines
+     - Branches
+   * - ``mayfly_tsi`` (release 1.1's RTL and bench)
+     - 26 of 30
+     - 16 of 20
+     - 99.72%
+     - 99.48%
+   * - ``mayfly_tsi_clear`` (patched RTL and bench)
+     - 26 of 30
+     - 19 of 20
+     - 99.72%
+     - 99.48%
+
+The new run catches the two group-2 mutants, the SPI capture's
+acknowledge stuck at 1 and one ``sts_ptr`` mutant that survive on
+release 1.1. The survivors of the patched level are the gate's test
+enable and ``scan_en`` stuck at 0, the SPI reset synchronizer's first
+stage stuck at 1, the request synchronizer never reset and the host
+request retriggered while pending, for the reasons in the table above.
+The four branches left are release 1.1's. Branch coverage is therefore
+below release 1.0's 99.74% on both levels, since no run provokes a
+faulty macro, a refused host access in the cycle MBIST starts, or the
+saturation of the pointer count.
+
 6. Not checked
 ==============
 
@@ -282,7 +343,8 @@ pointer on a path, ``POINTER_COUNT`` is checked as a lower bound, because
 words read at the old offsets may pass as tributary NDFs.
 
 ABCD values that change in traffic, loss of signal from missing bytes
-(the 256-cycle rule), a host access to the connection memory in the cycle
+(the 256-cycle rule, exercised by release 1.2's run ``alarm_clear``
+only), a host access to the connection memory in the cycle
 in which MBIST starts, a failing MBIST and the scan shift are not
 exercised. Test mode is applied only while ``rst_n`` is low. The page rule
 is checked in ``drift`` and ``workload`` only, and not on sources whose

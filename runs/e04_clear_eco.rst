@@ -155,3 +155,44 @@ the 18 files with their sums, and the pinout equals the committed one.
 ===========
 
 ``signoff run signoff/mayfly_tsi_clear.toml -j 8 --record``, 04:36 UTC.
+It passed, with the patch of commit 67da4fd, whose bench holds the first
+version of the run ``alarm_clear``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 582 s
+   PASS  slack        63 of 63 items passed, 921 s
+   PASS  routing      5 of 5 items passed, 1351 s
+   PASS  lvs          23 of 23 items passed, 1414 s
+   PASS  power        5 of 5 items passed, 2268 s
+   PASS  bench        14 of 14 items passed, 2444 s
+   PASS  rtl          6 of 6 items passed, 3361 s
+   PASS  drc          3 of 3 items passed, 3594 s
+   PASS  mutants      2 of 2 items passed, 4167 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: synth_cells=21043 cell_area_um2=4.8542e+05 wire_length_um=1.7165e+06 power_mw=30.625
+     setup_slack_ns=0.16137 hold_slack_ns=0.045502 timed_endpoints=42014
+   SIGNOFF PASS mayfly_tsi_clear: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 14 figures went to ``runs/signoff.csv``. Against release 1.1 (run
+V11) the setup slack fell from +0.188 to +0.161 ns, on the host-address
+paths into the read registers of ``regs``, which lie beside the edited
+nets; the cause was not traced further. Hold, power and the timed
+endpoints are unchanged. The flow's ten worst endpoints of each mode and corner are
+in ``build/eco_clear/reports/endpoints_*.rpt``; at slow in func they are
+the host-address paths into ``host_rdata``, ``returned`` and
+``alarm_event`` (+0.161 to +0.304 ns), and the worst hold endpoints are
+SRAM address inputs (+0.069 ns at slow).
+
+6. What was not run
+===================
+
+- The base was not rebuilt: the development clone's build folder is a
+  copy of run V11's, whose sums equal the record.
+- The whole sign-off ran with the first version of the run
+  ``alarm_clear``. The final version (commit 9219e00) passed the patched
+  level's bench, coverage and mutants (26 of 30, 19 of 20) and the
+  lockstep comparison on their own, and fails on release 1.1's RTL.
+- The frozen level ``mayfly_tsi`` was not signed off again here; its
+  layout is run V11's, byte for byte.

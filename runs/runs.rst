@@ -209,6 +209,15 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - 1,215,488
      - 122,479 instances, 335 clock gates; 30.62 mW; SIGNOFF PASS (29 checks) with record; SIGNOFF PASS (30 checks) with the release bars; hand-off views
+   * - E04
+     - alarm-clear ECO of release 1.2 on run V11's layout: 12 spares, 36 nets on Metal1 to Metal4, GDS, XOR, project checks, whole sign-off of the ECO level
+     - +0.161
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - -
+     - 122,479 instances unchanged; SIGNOFF PASS (30 checks); base-layer XOR empty
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -217,5 +226,5 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b09_closure.rst``, ``e02_lomf_eco.rst``, ``v10_release.rst``,
 ``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
 ``d01_repeatable_layout.rst``, ``k01_compare.rst``,
-``g01_first_gated_pass.rst``, ``g02_gated_tree.rst`` and
-``v11_release.rst``.
+``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
+``v11_release.rst`` and ``e04_clear_eco.rst``.

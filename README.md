@@ -10,10 +10,12 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Routed layout of release 1.1](doc/layout_routed.png)
+![Routed layout of release 1.2](doc/layout_routed.png)
 
-The picture is the merged layout of release 1.1 without fill, from run
-V11 at commit 904b71c.
+The picture is the merged layout of release 1.2 without fill, from run
+E04, whose edit is that of commit 99c6ec5. It looks as release 1.1's does, since the change
+is in metal alone; the wiring that differs from release 1.1 is drawn in
+`doc/layout_edit.png`, 200 um around the alarm registers.
 
 ## Releases
 
@@ -23,16 +25,106 @@ The table gives each release with its commit and verdicts.
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
+| 1.2, alarm-clear events, metal-only on 1.1 | not released | ECO level `mayfly_tsi_clear`: SIGNOFF PASS, 30 passed, development run E04 on run V11's layout; the release run has not been made | not yet run in a release build | 30.63 mW (run E04) |
 
-Release 1.0 is rebuilt from its commit with
+Releases 1.0 and 1.1 are rebuilt from their commits, each in a clean
+checkout with an empty `build/`:
 
-    git checkout b328167 && make signoff
+    git checkout b328167 && make signoff    # release 1.0
+    git checkout 904b71c && make signoff    # release 1.1
 
-in a clean checkout, which builds the frozen layout, the alarm ECO on
-it, both sign-offs and the hand-off views. The ECO flow after freeze,
-its sign-off configuration and the patch apply to 1.0's frozen database
-alone, so they are kept only at that commit (`flow/eco_lomf.mk`,
-`flow/eco_lomf.tcl`, `signoff/mayfly_tsi_lomf.toml`, `eco/`).
+Release 1.0's run builds the frozen layout, the alarm ECO on it, both
+sign-offs and the hand-off views; its ECO flow and patch are kept only at
+that commit. Release 1.1's run builds its layout, its checks, its
+sign-off with the release bars and its hand-off. In the main line,
+`make signoff` builds release 1.2: release 1.1's layout, its recorded
+sums, the alarm-clear change and both levels' sign-off.
+
+## Release 1.2 status
+
+Release 1.2 is release 1.1's layout with one functional change made on
+spare cells and metal alone (plan section 14): `ALARM_EVENT` bits 0 to 3
+are set on the clear of their alarm as well as on its raise. The main
+line's RTL, constraints and every input of a base-layout stage stay
+release 1.1's, so `make gds` builds exactly 1.1's layout; the change is
+the patch `eco/alarm_clear.patch` over the RTL, specification, interface
+description and bench, applied to a copy in `build/eco_clear`, with its
+own synthesis and the level `mayfly_tsi_clear`. Release 1.1 stays the
+signed-off release until release 1.2's release run passes.
+
+Closed (run E04, `runs/e04_clear_eco.rst`, on a copy of run V11's build):
+
+- The base gate: `eco.odb` and `eco_merged.gds` equal the full SHA-256
+  sums recorded from run V11's build (`flow/release_1_1.sha256`), and the
+  gate stops the flow on a merged GDS with one byte appended. Global
+  routing's database is left out, since its bytes differ between builds.
+- The edit (`eco/alarm_clear.tcl` on `flow/eco_metal.tcl`): 12 spares of
+  four groups, one of each kind a group, replace the four rising-edge
+  terms; 36 nets routed again on Metal1 to Metal4 (2,354 um), none on a
+  pad or port, no antenna violation, every net whole, 122,479 cells
+  unchanged. The base-layer XOR with release 1.1's GDS is empty on all 20
+  base layers.
+- `mayfly_tsi_clear` passes its whole sign-off: SIGNOFF PASS, 30 checks,
+  `frozen` 7 of 7 (base layers, placement, clock tree, pins, pin order,
+  outline, ports, with 0 cells added, removed, resized or moved), setup
+  +0.161 ns, hold +0.046 ns, workload power 30.63 mW.
+- The project checks on the ECO's database: spares 972 of 984 unused,
+  4.91% of cell area, every cell within 147.9 um of a group with an
+  unused spare of each kind; clock checks; routing layers; scan shift,
+  four-state reset and MBIST simulations on the ECO's netlist; hand-off
+  views from the ECO's database with the pinout unchanged; scan-shift
+  power 31.36 mW at 25 MHz and typical (`doc/integration.rst`,
+  section 10).
+- The patched bench passes its nine runs, the new run `alarm_clear`
+  among them; that run and `spi` fail on release 1.1's RTL.
+  The lockstep comparison with release 1.0 and the same change passes 9
+  of 9. The patched level catches 26 of 30 mutants and 19 of 20 in
+  control logic, release 1.0's figures.
+
+Open:
+
+- The release run: one `make signoff` from a clean checkout, which
+  rebuilds the 1.1 layout, checks its sums, makes the change and signs
+  off both levels with the release bars, has not been made. Until it
+  passes, release 1.2 is not signed off.
+- Branch coverage is 99.48% on both levels, below release 1.0's 99.74%;
+  the four branches left need a faulty macro, a refused host access in
+  the cycle in which MBIST starts, or the saturation of the pointer count
+  (`doc/verification.rst`).
+- Measured to the unused spare cell itself rather than to its group, the
+  farthest cell is 150.5 um from an inverter, 0.5 um over 150 um, on
+  release 1.1's layout and on the ECO's alike; the spare check judges
+  the group distance, as the requirement states it.
+- E04's whole sign-off ran with the first version of `alarm_clear`; the
+  final version (commit 9219e00, with group 2 driven harder and 50 MHz
+  reads) passed the patched level's bench, coverage, mutants and
+  comparison, and the release bars of run E04, but not a whole sign-off
+  with the record.
+
+## Release 1.2 targets
+
+Figures below are from run E04, on the ECO's database
+(`build/eco_clear/clear.odb`) over run V11's base, not from a release
+run.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Base equal to release 1.1's | SHA-256 of `eco.odb` and `eco_merged.gds` as recorded | both equal; the gate stops on a changed merged GDS | run E04, `make eco-clear-base` | met |
+| Base layers | XOR with release 1.1's GDS empty | 20 of 20 base layers equal, fill included | run E04, `make check-base-xor` | met |
+| Frozen layout | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins, pin order, outline and ports kept | 0, 0, 0, 0; `frozen` 7 of 7 | run E04, `frozen`, `goals` | met |
+| Edited nets | Metal2 to Metal4, no pad net routed again, none in parts | 36 nets, 2,354 um on Metal1 to Metal4, none on a pad or port, all whole; no antenna violation | run E04, ECO log | met |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.161 ns of setup slack (release 1.1: +0.188 ns) | run E04, `slack` | met |
+| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast | run E04, `slack` | met |
+| Workload power, typical corner | at most 36.4 mW | 30.63 mW | run E04, `power`, `goals` | met |
+| Spares left for the next change | 2% of cell area; every cell within 150 um of an unused spare of each kind | 972 of 984 unused, 4.91%; 147.9 um to a group for every kind (150.5 um to the nearest unused inverter cell itself) | run E04, `make check-spares` | met as the requirement measures it |
+| Scan, reset, MBIST on the ECO's netlist | pass | scan shift through all 8 chains, four-state reset, MBIST clean and with a stuck bit all pass | run E04, `make clear-sims` | met |
+| Scan-shift power at 25 MHz, typical | (figure) | 31.36 mW | run E04, `make shift-power` | - |
+| New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | bench of the patched level | met |
+| Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | `make eco-clear-compare` | met |
+| Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` on the patched level | met |
+| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.72% of lines, 99.48% of branches | `signoff --only coverage` on the patched level | lines met, branches missed |
+| DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run E04 | met |
+| Release run | one `make signoff` from a clean checkout, both levels with the release bars | not made | - | open |
 
 ## Release 1.1 status
 
@@ -93,7 +185,10 @@ Open:
   conditions need a run with AIS on a tributary of 16 to 23).
 - Global routing's database is not byte-equal between builds, although
   everything after it is (cause not found).
-- Shift power was not analysed, and no tag marks the release.
+- No tag marks the release. Its scan-shift power, not analysed in run
+  V11, was measured later on its final netlist: 31.35 mW at 25 MHz and
+  typical (`make shift-power`, the same figure as release 1.2's within
+  0.01 mW).
 
 ## Release 1.1 targets
 
@@ -203,14 +298,19 @@ of four spare gates on the frozen layout (runs E03 and C01).
 
 ## Hand-off
 
-`make handoff` (or `make views`) builds the hand-off of the final layout
-from its database and writes it to `build/mayfly_tsi/views/`. Each timing
+`make signoff` builds the hand-off of release 1.2 from the ECO's database
+into `build/eco_clear/views/` (`make handoff HANDOFF_SRC=build/eco_clear
+HANDOFF_STAGE=clear`); `make handoff` (or `make views`) alone builds
+release 1.1's from `build/mayfly_tsi/` into `build/mayfly_tsi/views/`. Each timing
 view comes from an OpenROAD session of its own. The target then runs the
 scan shift and MBIST simulations on the final netlist, checks that the
 committed pinout equals the layout's, and lists every file with its
 SHA-256 sum in `SHA256SUMS`. The views are generated and none is
 committed. The integration notes for board and test engineers are in
 `doc/integration.rst`.
+
+The table names the files of release 1.1's folder; release 1.2's folder
+holds the same files, with `clear` in place of `eco`.
 
 | Item | Target | File under `build/mayfly_tsi/` |
 |---|---|---|
@@ -261,24 +361,36 @@ repository.
 | `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
 | `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
 | `make compare-1.0` | the lockstep comparison of the RTL with release 1.0 and the alarm change on every bench run |
-| `make signoff` | everything from a clean checkout: the layout, the project's own checks, the comparison with release 1.0, the whole sign-off with its record, the release bars when nothing is pending, and the hand-off |
+| `make eco-clear` | release 1.2's change on the built 1.1 layout: the patched copy and its synthesis, the base sums, the spare-cell edit and its routing, extraction, GDS, base-layer XOR and simulation netlist |
+| `make eco-clear-bench`, `make eco-clear-function` | the patched level's bench, and its bench with coverage and mutants |
+| `make eco-clear-compare` | the lockstep comparison of the patched RTL with release 1.0 and the same change |
+| `make check-clear`, `make clear-sims`, `make clear-endpoints` | utilization, decap, clocks and routing layers; scan, reset and MBIST simulations; endpoint reports, all on the ECO's database |
+| `make check-spares SPARES_DB=...` | unused spares per kind on a routed database |
+| `make shift-power` | scan-shift power at typical from the shift simulation's activity (`SHIFT_POWER_DIR`, `SHIFT_POWER_STAGE` select the level) |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's layout, its sums, the change, the project's own checks on the ECO's database, both comparisons with release 1.0, both levels' whole sign-off with its record and the release bars when nothing is pending, and the hand-off of the changed chip |
 
 ## Continuous integration
 
 CI runs `.ci/run`, which checks that the tools are installed and calls
-the test command `make ci-checks`. The target starts two sign-off runs in
-the background, one for lock, design, bench and coverage on 2 jobs and one
+the test command `make ci-checks`. The target starts sign-off runs in the
+background, one for lock, design, bench and coverage on 2 jobs and one
 for the mutants on 11 jobs, since a single run builds its benches one
 after another, and the lockstep comparison with release 1.0 on 2 jobs.
-Beside them it synthesizes the design, runs the flow through detailed
+It then makes the patched copy of release 1.2 and starts two more runs
+of the level `mayfly_tsi_clear`, its bench on 1 job and its coverage on
+2. Beside them it synthesizes the design, runs the flow through detailed
 placement on 2 threads, and then holds the placed database to the
 floorplan and scan targets and runs the early sign-off on it. Every part
-runs to its end, and the target fails when any part fails. Scan stitching
-and the stages after placement are not built in CI. Limited to 4 cores,
-on a machine that was running an 8-thread layout at the same time, the
-whole target took 29.7 minutes of wall time and 74.5 minutes of CPU time.
-CI's own run of commit ada54ff on `chip`, with release 1.1's gated bench
-runs, its mutants and the lockstep comparison, passed in 1,147 s (19.1
-minutes), against 753 s for release 1.0's commit 94d6326.
+runs to its end, and the target fails when any part fails. Scan
+stitching and the stages after placement are not built in CI, and the
+patched level's mutants and lockstep comparison run in `make signoff`
+only.
+
+A run of `.ci/run` in a fresh clone with an empty `build/` and an empty
+HOME, beside an 8-job sign-off run on the same machine, passed in 20.7
+minutes of wall time and 160.6 minutes of CPU time at commit 038ca1d
+(main bench 857 s, mutants 1,237 s, patched bench 874 s, patched
+coverage 806 s). CI's own run of commit ada54ff, before release 1.2's
+bench was added, passed in 1,147 s (19.1 minutes).
 
 `build/` holds every generated file and is not part of the repository.
