@@ -13,9 +13,12 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.2](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.2 without fill, from run
-E04, whose edit is that of commit 99c6ec5. It looks as release 1.1's does, since the change
-is in metal alone; the wiring that differs from release 1.1 is drawn in
-`doc/layout_edit.png`, 200 um around the alarm registers.
+E04, whose edit is that of commit 99c6ec5. It looks as release 1.1's
+does, since the change is in metal alone. The wiring that differs from
+release 1.1 is drawn below, 200 um around the alarm registers, over the
+cells' diffusion and poly.
+
+![Wiring of the alarm-clear change](doc/layout_edit.png)
 
 ## Releases
 
