@@ -316,19 +316,27 @@ and 20 in control logic.
    * - ``mayfly_tsi_clear`` (patched RTL and bench)
      - 26 of 30
      - 19 of 20
-     - 99.72%
-     - 99.48%
+     - 99.83%
+     - 99.61%
 
-The new run catches the two group-2 mutants, the SPI capture's
-acknowledge stuck at 1 and one ``sts_ptr`` mutant that survive on
-release 1.1. The survivors of the patched level are the gate's test
+The patched bench also ends the run ``idle_bist`` with a sweep of the
+``bist_start`` pin across a connection-memory read, at ten offsets from
+the read's sixteenth SPI edge, each after a reset. Every read must return
+the entry or ``16'hFFFF``, the first offset must be refused and the last
+served, and ``STATUS`` must show MBIST running; a scratch change that
+returns 0 on the refused read fails it at offset 1. The sweep makes
+``idle_bist`` 7% longer (5.80 ms). The new run catches the two group-2
+mutants, the SPI capture's acknowledge stuck at 1 and one ``sts_ptr``
+mutant that survive on release 1.1. The survivors of the patched level are the gate's test
 enable and ``scan_en`` stuck at 0, the SPI reset synchronizer's first
 stage stuck at 1, the request synchronizer never reset and the host
 request retriggered while pending, for the reasons in the table above.
-The four branches left are release 1.1's. Branch coverage is therefore
-below release 1.0's 99.74% on both levels, since no run provokes a
-faulty macro, a refused host access in the cycle MBIST starts, or the
-saturation of the pointer count.
+Three of release 1.1's four branches are left on the patched level:
+the first-failure capture of MBIST, which needs a faulty macro that no
+pin can cause and the bench may not force inside the design, and the two
+saturating arms of the pointer count, which need 65,535 pointer events,
+about 340 ms of simulated time at the most events the specification
+allows. Branch coverage is therefore 99.61%, below release 1.0's 99.74%.
 
 6. Not checked
 ==============
@@ -344,9 +352,9 @@ words read at the old offsets may pass as tributary NDFs.
 
 ABCD values that change in traffic, loss of signal from missing bytes
 (the 256-cycle rule, exercised by release 1.2's run ``alarm_clear``
-only), a host access to the connection memory in the cycle
-in which MBIST starts, a failing MBIST and the scan shift are not
-exercised. Test mode is applied only while ``rst_n`` is low. The page rule
+only), a host access to the connection memory in the cycle in which
+MBIST starts (exercised by release 1.2's bench only), a failing MBIST and
+the scan shift are not exercised. Test mode is applied only while ``rst_n`` is low. The page rule
 is checked in ``drift`` and ``workload`` only, and not on sources whose
 pointers move. The duration of MBIST started by ``CONTROL.bist_run`` is
 not measured.

@@ -90,19 +90,20 @@ Open:
   rebuilds the 1.1 layout, checks its sums, makes the change and signs
   off both levels with the release bars, has not been made. Until it
   passes, release 1.2 is not signed off.
-- Branch coverage is 99.48% on both levels, below release 1.0's 99.74%;
-  the four branches left need a faulty macro, a refused host access in
-  the cycle in which MBIST starts, or the saturation of the pointer count
+- Branch coverage is 99.61% on the patched level (99.48% on release
+  1.1's), below release 1.0's 99.74%. The patched bench now reaches the
+  host access refused in the cycle in which MBIST starts; the three
+  branches left need a faulty macro, which the bench may not force inside
+  the design, or 65,535 pointer events, about 340 ms of simulated time
   (`doc/verification.rst`).
 - Measured to the unused spare cell itself rather than to its group, the
   farthest cell is 150.5 um from an inverter, 0.5 um over 150 um, on
   release 1.1's layout and on the ECO's alike; the spare check judges
   the group distance, as the requirement states it.
-- E04's whole sign-off ran with the first version of `alarm_clear`; the
-  final version (commit 9219e00, with group 2 driven harder and 50 MHz
-  reads) passed the patched level's bench, coverage, mutants and
-  comparison, and the release bars of run E04, but not a whole sign-off
-  with the record.
+- E04's whole sign-off ran with the first version of `alarm_clear`. The
+  bench of commit e8e58f9 (group 2 driven harder, 50 MHz reads, the
+  MBIST-start sweep in `idle_bist`) passed the patched level's bench,
+  coverage, mutants and comparison, but no whole sign-off yet.
 
 ## Release 1.2 targets
 
@@ -125,7 +126,7 @@ run.
 | New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | bench of the patched level | met |
 | Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | `make eco-clear-compare` | met |
 | Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` on the patched level | met |
-| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.72% of lines, 99.48% of branches | `signoff --only coverage` on the patched level | lines met, branches missed |
+| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.83% of lines, 99.61% of branches (run E04's bench: 99.72% and 99.48%) | `signoff --only coverage,mutants` on the patched level, commit e8e58f9 | lines met, branches missed |
 | DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run E04 | met |
 | Release run | one `make signoff` from a clean checkout, both levels with the release bars | not made | - | open |
 
