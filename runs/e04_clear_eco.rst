@@ -196,3 +196,31 @@ SRAM address inputs (+0.069 ns at slow).
   lockstep comparison on their own, and fails on release 1.1's RTL.
 - The frozen level ``mayfly_tsi`` was not signed off again here; its
   layout is run V11's, byte for byte.
+
+7. make signoff after the base (run E05)
+========================================
+
+``make signoff`` then ran in the same clone at commit 9b51198, from
+06:10 UTC. Its ``make gds`` found release 1.1's layout up to date, and
+``make eco-clear`` found the ECO up to date after patching the copy again
+(the bench of commit 9219e00). Both levels' sign-off then ran side by
+side on 6 jobs each, beside the project checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS mayfly_tsi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS mayfly_tsi_clear: 30 passed; not applicable: rebuilt, levels, faults, record
+   compare-1.0: 8 of 8 runs passed
+   compare-1.0: 9 of 9 runs passed      (patched copy)
+   SCAN SHIFT PASS / RESET SIM PASS / MBIST SIM PASS (clean and stuck) on clear_sim.v
+   check_spares: ok, 12 spares used, on build/eco_clear/clear.odb
+
+Both record runs wrote figures equal to the committed rows of
+``runs/signoff.csv``: release 1.1's level repeats run V11 (setup
++0.187693 ns, hold +0.045505 ns, 30.6248 mW) and the ECO level repeats
+this run's first sign-off (setup +0.161372 ns, hold +0.045502 ns,
+30.6251 mW). The two record runs took about 80 minutes each on the
+loaded machine. The release bars of both levels were still running at
+08:20 UTC and their verdicts are not part of this record, nor is the
+hand-off that follows them. This is not the release run: the base was
+not rebuilt, and the bench of commit e8e58f9 was not in it.

@@ -100,6 +100,10 @@ Open:
   farthest cell is 150.5 um from an inverter, 0.5 um over 150 um, on
   release 1.1's layout and on the ECO's alike; the spare check judges
   the group distance, as the requirement states it.
+- `make signoff` ran once after the base in the development clone (run
+  E05): both levels SIGNOFF PASS with their record (29 and 30 checks),
+  their figures equal to the committed rows; its release bars had not
+  ended when these figures were written.
 - E04's whole sign-off ran with the first version of `alarm_clear`. The
   bench of commit e8e58f9 (group 2 driven harder, 50 MHz reads, the
   MBIST-start sweep in `idle_bist`) passed the patched level's bench,
