@@ -227,11 +227,15 @@ and that test's result. A row stays open until its test exists and passes.
        ``flow/eco_wires.py`` stops on an edited wire above Metal4.
      - the ECO's own stops; sign-off's ``antenna``, ``routing``, ``lvs``
        and ``parasitics`` on the level ``mayfly_tsi_clear``
-     - pass in run E04: 36 nets routed again, none on a pad or port,
-       2,354 um of wire on Metal1 to Metal4, no antenna violation, so no
-       jumper was needed, and the 24 nets with loads whole after
-       extraction; ``eco_wires.py`` fails on a net moved above its top
-       layer and on a net missing from the DEF
+     - partly met in runs E04 and V12: the 36 edited nets are routed on
+       Metal1 to Metal4 (2,354 um), none on a pad or port, no antenna
+       violation, so no jumper was needed, and the 24 nets with loads
+       whole after extraction; ``eco_wires.py`` fails on a net moved
+       above its top layer and on a net missing from the DEF. Missed: the
+       detailed router's repair also rerouted pieces of 17 nets outside
+       the edit, the core clock's pad net ``core_clk_core`` and 11
+       clock-tree nets among them (run V12, section 3), which the ECO's
+       own stops do not see
    * - R12-2
      - Global routing's database differs in bytes between builds, so a
        gate on every stage database would stop every clean build before
@@ -241,9 +245,10 @@ and that test's result. A row stays open until its test exists and passes.
        their full SHA-256 sums from run V11's build
        (``flow/release_1_1.sha256``), before the change starts.
      - ``make eco-clear-base``, inside ``make signoff``
-     - pass on the base of run E04 (both sums equal); stops with
-       ``eco_merged.gds: FAILED`` and "the base is not release 1.1's
-       recorded layout" on a merged GDS with one byte appended (run E04)
+     - pass on the base of run E04 and on the rebuilt base of run V12
+       (both sums equal); stops with ``eco_merged.gds: FAILED`` and "the
+       base is not release 1.1's recorded layout" on a merged GDS with
+       one byte appended (run E04)
    * - R12-3
      - With the change in the main line's RTL, ``make signoff`` would
        build new base layers and describe that chip, not the ECO's, in
@@ -256,9 +261,11 @@ and that test's result. A row stays open until its test exists and passes.
        netlist.
      - ``make signoff`` (both levels); scan shift, reset and MBIST
        simulations on ``clear_sim.v``
-     - pass in run E04: scan shift, four-state reset and MBIST pass on the
-       ECO's netlist, and the hand-off views are built from the ECO's
-       database with the pinout equal to the committed one
+     - pass in runs E04 and V12: scan shift, four-state reset and MBIST
+       pass on the ECO's netlist, and the hand-off views are built from
+       the ECO's database with the pinout equal to the committed one;
+       both levels pass their whole sign-off and the release bars in
+       run V12
    * - R12-4
      - Taking the spares nearest the alarm flops empties groups of a
        kind, while the floorplan check counts every spare on the placed
@@ -270,7 +277,7 @@ and that test's result. A row stays open until its test exists and passes.
        only while its inputs are on its own tie net and its output is
        open.
      - ``make check-spares`` on the ECO's database
-     - pass in run E04: 972 of 984 spares unused, 4.91% of cell area,
+     - pass in runs E04 and V12: 972 of 984 spares unused, 4.91% of cell area,
        every cell within 147.9 um of a group that still holds an unused
        spare of each kind; fails at 212.2 um for MUX2 when both MUX2 of
        the two groups nearest the alarm flops are used

@@ -102,6 +102,12 @@ terms, the four ``alarm_prev`` nets, the eight new nets and the twelve tie
 nets that the taken spares leave without loads. None reaches a pad or a
 port, which the ECO checks before routing.
 
+These are the nets whose wires the ECO destroyed. A later comparison of
+the base's and the ECO's DEF, made on run V12's byte-equal layout, found
+that the detailed router had also rerouted pieces of 17 other nets, the
+core clock's pad net among them (run V12, section 3); this run had not
+compared the other nets.
+
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 0.

@@ -218,6 +218,15 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - -
      - 122,479 instances unchanged; SIGNOFF PASS (30 checks); base-layer XOR empty
+   * - V12
+     - release 1.2 from an empty build folder: 1.1's layout, its sums, the alarm-clear ECO, project checks on the ECO, both comparisons, both levels' whole sign-off with record and release bars, hand-off
+     - +0.161 (ECO level), +0.188 (1.1 level)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - 1,215,488
+     - 122,479 instances unchanged; SIGNOFF PASS on both levels (29 and 30 checks) with record and (30 and 31) with the release bars; XOR empty; 17 nets outside the edit rerouted in part
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -227,4 +236,4 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
 ``d01_repeatable_layout.rst``, ``k01_compare.rst``,
 ``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
-``v11_release.rst`` and ``e04_clear_eco.rst``.
+``v11_release.rst``, ``e04_clear_eco.rst`` and ``v12_release.rst``.

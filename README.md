@@ -13,8 +13,8 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.2](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.2 without fill, from run
-E04, whose edit is that of commit 99c6ec5. It looks as release 1.1's
-does, since the change is in metal alone. The wiring that differs from
+V12 at commit 1bc218e (byte-equal to run E04's). It looks as release
+1.1's does, since the change is in metal alone. The wiring that differs from
 release 1.1 is drawn below, 200 um around the alarm registers, over the
 cells' diffusion and poly.
 
@@ -28,7 +28,7 @@ The table gives each release with its commit and verdicts.
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
-| 1.2, alarm-clear events, metal-only on 1.1 | not released | ECO level `mayfly_tsi_clear`: SIGNOFF PASS, 30 passed, development run E04 on run V11's layout; the release run has not been made | not yet run in a release build | 30.63 mW (run E04) |
+| 1.2, alarm-clear events, metal-only on 1.1 | 1bc218e | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V12 | SIGNOFF PASS on both levels (30 and 31 passed), run V12; one plan requirement missed, see below | 30.63 mW |
 
 Releases 1.0 and 1.1 are rebuilt from their commits, each in a clean
 checkout with an empty `build/`:
@@ -41,7 +41,8 @@ sign-offs and the hand-off views; its ECO flow and patch are kept only at
 that commit. Release 1.1's run builds its layout, its checks, its
 sign-off with the release bars and its hand-off. In the main line,
 `make signoff` builds release 1.2: release 1.1's layout, its recorded
-sums, the alarm-clear change and both levels' sign-off.
+sums, the alarm-clear change and both levels' sign-off (run V12 at
+commit 1bc218e).
 
 ## Release 1.2 status
 
@@ -52,87 +53,99 @@ line's RTL, constraints and every input of a base-layout stage stay
 release 1.1's, so `make gds` builds exactly 1.1's layout; the change is
 the patch `eco/alarm_clear.patch` over the RTL, specification, interface
 description and bench, applied to a copy in `build/eco_clear`, with its
-own synthesis and the level `mayfly_tsi_clear`. Release 1.1 stays the
-signed-off release until release 1.2's release run passes.
+own synthesis and the level `mayfly_tsi_clear`.
 
-Closed (run E04, `runs/e04_clear_eco.rst`, on a copy of run V11's build):
+Run V12 (`runs/v12_release.rst`) is the release run: one `make signoff`
+of commit 1bc218e in a fresh clone with an empty build folder, on a new
+machine, which ended with status 0 after 167 minutes. Both levels pass
+their whole sign-off with `--record` and then the release bars, with
+`signoff/pending` empty. One requirement of the plan is missed by that
+layout (first item under Open), so release 1.2 is signed off by sign-off
+but not closed.
 
-- The base gate: `eco.odb` and `eco_merged.gds` equal the full SHA-256
-  sums recorded from run V11's build (`flow/release_1_1.sha256`), and the
-  gate stops the flow on a merged GDS with one byte appended. Global
-  routing's database is left out, since its bytes differ between builds.
+Closed (run V12 unless named):
+
+- The base: `eco.odb` and `eco_merged.gds` equal the full SHA-256 sums
+  of `flow/release_1_1.sha256`, and every stage database equals run
+  V11's by MD5 except global routing's. The gate stops the flow on a
+  merged GDS with one byte appended (run E04). Global routing's database
+  is left out of the gate, since its bytes differ between builds.
 - The edit (`eco/alarm_clear.tcl` on `flow/eco_metal.tcl`): 12 spares of
   four groups, one of each kind a group, replace the four rising-edge
-  terms; 36 nets routed again on Metal1 to Metal4 (2,354 um), none on a
-  pad or port, no antenna violation, every net whole, 122,479 cells
-  unchanged. The base-layer XOR with release 1.1's GDS is empty on all 20
-  base layers.
-- `mayfly_tsi_clear` passes its whole sign-off: SIGNOFF PASS, 30 checks,
-  `frozen` 7 of 7 (base layers, placement, clock tree, pins, pin order,
-  outline, ports, with 0 cells added, removed, resized or moved), setup
-  +0.161 ns, hold +0.046 ns, workload power 30.63 mW.
+  terms; the 36 edited nets are routed on Metal2 to Metal4 (2,354 um),
+  none on a pad or port, no antenna violation, every net whole, 122,479
+  cells unchanged. The base-layer XOR with release 1.1's GDS is empty on
+  all 20 base layers.
+- `mayfly_tsi_clear`: SIGNOFF PASS, 30 checks, and the release bars, 31
+  checks; `frozen` 7 of 7 (base layers, placement, clock tree, pins, pin
+  order, outline, ports) with 0 cells added, removed, resized or moved;
+  setup +0.161 ns, hold +0.046 ns, workload power 30.63 mW against the
+  goal of 36.4 mW. `mayfly_tsi` (release 1.1's layout, rebuilt): SIGNOFF
+  PASS, 29 checks, and the release bars, 30 checks, with run V11's
+  figures.
 - The project checks on the ECO's database: spares 972 of 984 unused,
   4.91% of cell area, every cell within 147.9 um of a group with an
-  unused spare of each kind; clock checks; routing layers; scan shift,
-  four-state reset and MBIST simulations on the ECO's netlist; hand-off
-  views from the ECO's database with the pinout unchanged; scan-shift
-  power 31.36 mW at 25 MHz and typical (`doc/integration.rst`,
-  section 10).
-- The patched bench passes its nine runs, the new run `alarm_clear`
-  among them; that run and `spi` fail on release 1.1's RTL.
-  The lockstep comparison with release 1.0 and the same change passes 9
-  of 9. The patched level catches 26 of 30 mutants and 19 of 20 in
-  control logic, release 1.0's figures.
+  unused spare of each kind; utilization, decap, clocks, routing layers;
+  scan shift, four-state reset and MBIST simulations on the ECO's
+  netlist; hand-off views from the ECO's database with the pinout
+  unchanged; scan-shift power 31.36 mW at 25 MHz and typical
+  (`doc/integration.rst`, section 10).
+- The patched bench passes its nine runs in sign-off, the new run
+  `alarm_clear` among them; that run and `spi` fail on release 1.1's RTL
+  (`doc/verification.rst`, section 5.1). The lockstep comparison with
+  release 1.0 and the same change passes 9 of 9. The patched level
+  catches 26 of 30 mutants and 19 of 20 in control logic, release 1.0's
+  figures, with 99.83% of lines and 99.61% of branches.
 
 Open:
 
-- The release run: one `make signoff` from a clean checkout, which
-  rebuilds the 1.1 layout, checks its sums, makes the change and signs
-  off both levels with the release bars, has not been made. Until it
-  passes, release 1.2 is not signed off.
+- The router touched nets outside the edit. Besides the 36 edited nets,
+  the ECO's detailed routing rerouted short pieces of 17 other nets: the
+  core clock's pad net `core_clk_core`, 11 clock-tree nets and five
+  signal nets (`runs/v12_release.rst`, section 3). They are whole and
+  timed, and sign-off passes with them, but the plan asks that no pad net
+  be routed again and that only the edited nets be routed, and
+  `flow/eco_metal.tcl` checks the pad rule on the edited nets alone. Run
+  E04's layout is the same. No check in `make signoff` compares the
+  untouched nets; the comparison was made by hand after run V12.
 - Branch coverage is 99.61% on the patched level (99.48% on release
-  1.1's), below release 1.0's 99.74%. The patched bench now reaches the
-  host access refused in the cycle in which MBIST starts; the three
-  branches left need a faulty macro, which the bench may not force inside
-  the design, or 65,535 pointer events, about 340 ms of simulated time
+  1.1's), below release 1.0's 99.74%. The three branches left need a
+  faulty macro, which the bench may not force inside the design, or
+  65,535 pointer events, about 340 ms of simulated time
   (`doc/verification.rst`).
 - Measured to the unused spare cell itself rather than to its group, the
   farthest cell is 150.5 um from an inverter, 0.5 um over 150 um, on
   release 1.1's layout and on the ECO's alike; the spare check judges
   the group distance, as the requirement states it.
-- `make signoff` ran once after the base in the development clone (run
-  E05): both levels SIGNOFF PASS with their record (29 and 30 checks),
-  their figures equal to the committed rows; its release bars had not
-  ended when these figures were written.
-- E04's whole sign-off ran with the first version of `alarm_clear`. The
-  bench of commit e8e58f9 (group 2 driven harder, 50 MHz reads, the
-  MBIST-start sweep in `idle_bist`) passed the patched level's bench,
-  coverage, mutants and comparison, but no whole sign-off yet.
+- No tag marks the release.
 
 ## Release 1.2 targets
 
-Figures below are from run E04, on the ECO's database
-(`build/eco_clear/clear.odb`) over run V11's base, not from a release
-run.
+Figures below are from run V12, at commit 1bc218e, on the ECO's database
+(`build/eco_clear/clear.odb`). Sign-off's figures are those of its run
+with `--record`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Base equal to release 1.1's | SHA-256 of `eco.odb` and `eco_merged.gds` as recorded | both equal; the gate stops on a changed merged GDS | run E04, `make eco-clear-base` | met |
-| Base layers | XOR with release 1.1's GDS empty | 20 of 20 base layers equal, fill included | run E04, `make check-base-xor` | met |
-| Frozen layout | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins, pin order, outline and ports kept | 0, 0, 0, 0; `frozen` 7 of 7 | run E04, `frozen`, `goals` | met |
-| Edited nets | Metal2 to Metal4, no pad net routed again, none in parts | 36 nets, 2,354 um on Metal1 to Metal4, none on a pad or port, all whole; no antenna violation | run E04, ECO log | met |
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.161 ns of setup slack (release 1.1: +0.188 ns) | run E04, `slack` | met |
-| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast | run E04, `slack` | met |
-| Workload power, typical corner | at most 36.4 mW | 30.63 mW | run E04, `power`, `goals` | met |
-| Spares left for the next change | 2% of cell area; every cell within 150 um of an unused spare of each kind | 972 of 984 unused, 4.91%; 147.9 um to a group for every kind (150.5 um to the nearest unused inverter cell itself) | run E04, `make check-spares` | met as the requirement measures it |
-| Scan, reset, MBIST on the ECO's netlist | pass | scan shift through all 8 chains, four-state reset, MBIST clean and with a stuck bit all pass | run E04, `make clear-sims` | met |
-| Scan-shift power at 25 MHz, typical | (figure) | 31.36 mW | run E04, `make shift-power` | - |
-| New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | bench of the patched level | met |
-| Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | `make eco-clear-compare` | met |
-| Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` on the patched level | met |
-| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.83% of lines, 99.61% of branches (run E04's bench: 99.72% and 99.48%) | `signoff --only coverage,mutants` on the patched level, commit e8e58f9 | lines met, branches missed |
-| DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run E04 | met |
-| Release run | one `make signoff` from a clean checkout, both levels with the release bars | not made | - | open |
+| Base equal to release 1.1's | SHA-256 of `eco.odb` and `eco_merged.gds` as recorded | both equal; the gate stops on a changed merged GDS (run E04) | run V12, `make eco-clear-base` | met |
+| Base layers | XOR with release 1.1's GDS empty | 20 of 20 base layers equal, fill included | run V12, `make check-base-xor` | met |
+| Frozen layout | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins, pin order, outline and ports kept | 0, 0, 0, 0; `frozen` 7 of 7 | run V12, `frozen`, `goals` | met |
+| Edited nets | Metal2 to Metal4, no pad net routed again, none in parts | 36 edited nets, 2,354 um on Metal1 to Metal4, none on a pad or port, all whole, no antenna violation; 17 other nets rerouted in part, the core clock's pad net among them | run V12, ECO log, DEF comparison | missed |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.161 ns of setup slack (release 1.1: +0.188 ns) | run V12, `slack` | met |
+| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast; +0.069 ns at slow | run V12, `slack` | met |
+| Workload power, typical corner | at most 36.4 mW | 30.63 mW | run V12, `power`, `goals` | met |
+| Static IR drop at the workload | 1.6% per rail | 0.362% on VDD, 0.340% on VSS | run V12, `ir` | met |
+| Register arrivals about the clock's mean | 0.30 ns at slow | 0.271 ns worst | run V12, `make check-clear` | met |
+| Spares left for the next change | 2% of cell area; every cell within 150 um of an unused spare of each kind | 972 of 984 unused, 4.91%; 147.9 um to a group for every kind (150.5 um to the nearest unused inverter cell itself) | run V12, `make check-spares` | met as the requirement measures it |
+| Scan, reset, MBIST on the ECO's netlist | pass | scan shift through all 8 chains, four-state reset, MBIST clean and with a stuck bit all pass | run V12, `make clear-sims` | met |
+| Scan-shift power at 25 MHz, typical | (figure) | 31.36 mW | run V12, `make shift-power` | - |
+| New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | run V12, `bench`; failure on 1.1's RTL shown in `doc/verification.rst` | met |
+| Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | run V12, `make eco-clear-compare` | met |
+| Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | run V12, `mutants` | met |
+| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.83% of lines, 99.61% of branches | run V12, `coverage` | lines met, branches missed |
+| DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run V12 | met |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | every figure of both levels equal to its record; `record` 16 of 16 on each | run V12, release bars | met |
+| Release run | one `make signoff` from a clean checkout, both levels with the release bars | exit 0 in 167 minutes, SIGNOFF PASS on both levels with and without the release bars | run V12 | met |
 
 ## Release 1.1 status
 
