@@ -88,7 +88,7 @@ $(CLEAR_DIR)/base.checked: $(CLEAR_STAMP)/base.stamp
 $(CLEAR_STAMP)/route.stamp: FORCE
 	@scripts/stamp $@ flow/eco_metal.tcl $(CLEAR_CHANGE) flow/setup.tcl flow/route_report.tcl \
 	  flow/extract_corners.tcl flow/whole_nets.tcl flow/wire_order.py flow/eco_wires.py \
-	  scripts/check_eco_nets.py
+	  scripts/wire_types.tcl scripts/check_eco_nets.py
 
 CLEAR_CHANGE = eco/alarm_clear.tcl
 

@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/route_report.tcl
 source flow/extract_corners.tcl
 source flow/whole_nets.tcl
+source scripts/wire_types.tcl
 set ::clock_tree_built 1
 
 read_db $::env(ECO_INPUT)
@@ -231,6 +232,18 @@ foreach net [dict values $touched] {
 puts "Nets routed again ([dict size $touched]): [join [lsort [dict keys $touched]] {, }]"
 global_route -end_incremental
 
+# Every other net is held as FIXED while the edited nets are routed. The
+# router's repair otherwise rips up and reroutes nearby nets, pad and
+# clock nets among them, which the change must leave as frozen.
+set others {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+    lappend others $net
+  }
+}
+set held [wires_fix $others]
+puts "Nets held fixed: [dict size $held]"
+
 # The other nets keep their wires, and the edited ones follow their guides
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_thread_count $::env(ROUTE_THREADS)
@@ -248,6 +261,9 @@ set violations [check_antennas -report_file $build_dir/reports/${output}_antenna
 if { $violations > 0 } {
   eco_error "$violations antenna violations after jumper repair"
 }
+
+# Held nets must come back exactly as they were
+puts "Nets released to ROUTED: [wires_release $held]"
 
 # ======================================================================
 # Wires and cells after routing
