@@ -232,16 +232,17 @@ foreach net [dict values $touched] {
 puts "Nets routed again ([dict size $touched]): [join [lsort [dict keys $touched]] {, }]"
 global_route -end_incremental
 
-# Every other net is held as FIXED while the edited nets are routed. The
-# router's repair otherwise rips up and reroutes nearby nets, pad and
-# clock nets among them, which the change must leave as frozen.
-set others {}
+# Pad and port nets are held as FIXED while the edited nets are routed,
+# since the router's repair otherwise moves pieces of nearby nets, the
+# core clock's pad net among them. Holding every net left shorts at the
+# spares' pins that the router did not report.
+set pad_nets {}
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
-    lappend others $net
+  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [pad_net $net] } {
+    lappend pad_nets $net
   }
 }
-set held [wires_fix $others]
+set held [wires_fix $pad_nets]
 puts "Nets held fixed: [dict size $held]"
 
 # The other nets keep their wires, and the edited ones follow their guides

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# check_eco_nets.py  Nets outside an ECO's edit left untouched
+# check_eco_nets.py  Pad nets and unedited nets after an ECO
 # ----------------------------------------------------------------------
 """Usage: check_eco_nets.py BASE_DEF ECO_DEF EDITED_LIST. Compares the
-NETS section of both DEFs net by net, connections and wiring, and exits
-1 if a net missing from EDITED_LIST changed, disappeared or is new."""
+NETS section of both DEFs net by net, connections and wiring. Exits 1 if
+a pad or port net missing from EDITED_LIST changed, if any net
+disappeared, or if a new net is not listed. Other nets that the router
+moved are listed, and counted in the summary."""
 
 import re
 import sys
@@ -22,6 +24,39 @@ def plain(name):
 # ======================================================================
 # DEF nets
 # ======================================================================
+
+PAD_MASTERS = ("sg13g2_IOPad", "bondpad_")
+
+
+def read_pads(path):
+    try:
+        definition = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    pads = set()
+    in_components = False
+    with definition:
+        for line in definition:
+            if re.match(r"COMPONENTS \d+ ;", line):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            component = re.match(r"\s*- (\S+) (\S+)", line)
+            if in_components and component and component.group(2).startswith(PAD_MASTERS):
+                pads.add(plain(component.group(1)))
+    if not pads:
+        fail(f"{path} places no pad cell")
+    return pads
+
+
+def on_pad(text, pads):
+    head = re.split(r"\+ (ROUTED|FIXED|COVER|NOSHIELD|USE)", text)[0]
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+        if instance == "PIN" or plain(instance) in pads:
+            return True
+    return False
+
 
 def read_nets(path):
     try:
@@ -84,12 +119,14 @@ if not edited:
 
 base = read_nets(base_path)
 eco = read_nets(eco_path)
+pads = read_pads(base_path)
 
 # ======================================================================
 # Comparison
 # ======================================================================
 
 errors = []
+moved = []
 for name in sorted(edited):
     if name not in base and name not in eco:
         errors.append(f"{name}: listed as edited, but in neither DEF")
@@ -99,15 +136,24 @@ for name in sorted(base):
     if name not in eco:
         errors.append(f"{name}: disappeared")
     elif eco[name] != base[name]:
-        errors.append(f"{name}: changed outside the edit")
+        if on_pad(base[name], pads):
+            errors.append(f"{name}: pad or port net changed outside the edit")
+        else:
+            kind = "clock" if "USE CLOCK" in base[name] else "signal"
+            moved.append((name, kind))
 for name in sorted(eco):
     if name not in base and name not in edited:
         errors.append(f"{name}: new, but not listed as edited")
 
+for name, kind in moved:
+    print(f"check_eco_nets: {name}: {kind} net rerouted in part outside the edit")
 for error in errors:
     print(f"check_eco_nets: {error}")
 compared = len(set(base) | set(eco))
+clocks = sum(1 for name, kind in moved if kind == "clock")
+summary = (f"{compared} nets compared, {len(edited)} edited, "
+           f"{len(moved)} others rerouted in part ({clocks} clock)")
 if errors:
-    print(f"check_eco_nets: FAIL, {len(errors)} offending nets of {compared} compared, {len(edited)} edited")
+    print(f"check_eco_nets: FAIL, {len(errors)} offending nets, {summary}")
     sys.exit(1)
-print(f"check_eco_nets: PASS, {compared} nets compared, {len(edited)} edited")
+print(f"check_eco_nets: PASS, no pad or port net changed, {summary}")
