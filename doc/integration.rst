@@ -854,8 +854,9 @@ recorded sums, made the change and signed off both levels, each with
 SIGNOFF PASS and the release bars. Its ECO's detailed routing also
 rerouted pieces of 17 nets outside the change, the core clock's pad net
 and 11 clock-tree nets among them. They are whole, extracted and timed
-in that sign-off, but the change was meant to leave them alone, so this
-item stays open. The slack, scan and IR figures of this document come
+in that sign-off, but the change was meant to leave the pad nets alone,
+so this item stays open until a release run of the corrected ECO flow
+(development run E07) passes. The slack, scan and IR figures of this document come
 from run V11, on release 1.1's layout, which run V12 rebuilt with the
 same figures; on release 1.2's layout the worst setup slack is +0.161 ns
 against +0.188 ns. The alarm-event behaviour and the scan-shift power

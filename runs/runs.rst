@@ -227,6 +227,24 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - 1,215,488
      - 122,479 instances unchanged; SIGNOFF PASS on both levels (29 and 30 checks) with record and (30 and 31) with the release bars; XOR empty; 17 nets outside the edit rerouted in part
+   * - E06
+     - alarm-clear ECO on a copy of run V12's base with every other net held fixed; sign-off of the ECO level
+     - +0.160 (flow)
+     - 0
+     - +0.046 (flow)
+     - 0
+     - 7 Metal2 shorts and 1 M2.b spacing, unreported by the router
+     - -
+     - routing, LVS and DRC fail; no net outside the edit moved
+   * - E07
+     - alarm-clear ECO on a copy of run V12's base with the 40 pad and port nets held; sign-off of the ECO level
+     - +0.166
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - -
+     - no pad net changed; 16 other nets rerouted in part; SIGNOFF PASS (30 checks)
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -236,4 +254,5 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
 ``d01_repeatable_layout.rst``, ``k01_compare.rst``,
 ``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
-``v11_release.rst``, ``e04_clear_eco.rst`` and ``v12_release.rst``.
+``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst`` and
+``e06_held_nets.rst`` (runs E06 and E07).

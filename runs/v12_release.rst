@@ -178,10 +178,9 @@ pieces. The cause was not traced. They are whole, since LVS,
 ``routing`` and ``parasitics`` pass, and their delays are in the
 extracted timing that sign-off passed. The clock checks read the same
 register arrivals as on release 1.1 within 1 ps. Still, the plan asks
-that no pad net be routed again and that only the edited nets be routed,
-and ``flow/eco_metal.tcl`` checks the pad rule on the edited nets alone,
-so this run misses that requirement, as run E04 did with the same
-layout. E04's record stated 36 nets; it had not compared the other nets.
+that no pad net be routed again, and ``flow/eco_metal.tcl`` checks that
+rule on the edited nets alone, so this run misses it through
+``core_clk_core``, as run E04 did with the same layout. E04's record stated 36 nets; it had not compared the other nets.
 The ECO's database and GDS equal run E04's: ``clear.odb`` SHA-256
 304b133c0349cb97..., ``clear.gds`` ce144d67b2750e8c....
 
