@@ -238,7 +238,7 @@ and that test's result. A row stays open until its test exists and passes.
        own stops did not see. The flow now holds the pad and port nets
        as fixed wires while it routes, and ``check_eco_nets.py`` stops
        it on a changed pad or port net, failing on run V12's layout; run
-       E07 changed no pad net and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks). No release run of that
+       E07 changed no pad net and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks) and the release bars. No release run of that
        flow has been made
    * - R12-2
      - Global routing's database differs in bytes between builds, so a

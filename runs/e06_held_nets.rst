@@ -127,7 +127,7 @@ The table below compares the ECOs of runs V12, E06 and E07.
    * - Sign-off of the ECO level
      - SIGNOFF PASS
      - routing, LVS and DRC fail
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; release bars 31
 
 3. Pad and port nets held (E07)
 ===============================
@@ -205,7 +205,13 @@ run V12), the worst hold an SRAM address input at +0.046 ns at fast.
 Coverage (99.83%, 99.61%) and mutants (26 of 30, 19 of 20) are those of
 run V12. Its figures replace the level's rows in ``runs/signoff.csv``,
 since they are the figures of the layout that the main line's flow now
-makes.
+makes. The release bars then ran against them, 18:36 to 18:55:
+
+.. code-block:: text
+
+   signoff run signoff/mayfly_tsi_clear.toml -j 12 --release --out build/signoff/e07_release
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mayfly_tsi_clear: 31 passed; not applicable: rebuilt, levels, faults
 
 4. Not run
 ==========

@@ -244,7 +244,7 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0
      - 0 counted (845 bond-pad markers not counted)
      - -
-     - no pad net changed; 16 other nets rerouted in part; SIGNOFF PASS (30 checks)
+     - no pad net changed; 16 other nets rerouted in part; SIGNOFF PASS (30 checks), release bars (31)
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,

@@ -111,7 +111,7 @@ Open:
   layout). Holding every net instead left seven Metal2 shorts that the
   router did not report (run E06). With the pad nets held, run E07, on
   a copy of run V12's base, changed no pad net, still moved pieces of
-  the same 11 clock-tree nets and five signal nets, and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks, setup +0.166 ns, hold +0.045 ns, 30.63 mW) and the project checks (`runs/e06_held_nets.rst`).
+  the same 11 clock-tree nets and five signal nets, and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks, setup +0.166 ns, hold +0.045 ns, 30.63 mW), the release bars (31 checks) and the project checks (`runs/e06_held_nets.rst`).
   No release run of this flow has been made, so the released layout is
   still run V12's.
 - Branch coverage is 99.61% on the patched level (99.48% on release
