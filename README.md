@@ -41,8 +41,10 @@ sign-offs and the hand-off views; its ECO flow and patch are kept only at
 that commit. Release 1.1's run builds its layout, its checks, its
 sign-off with the release bars and its hand-off. In the main line,
 `make signoff` builds release 1.2: release 1.1's layout, its recorded
-sums, the alarm-clear change and both levels' sign-off (run V12 at
-commit 1bc218e).
+sums, the alarm-clear change and both levels' sign-off. Run V12 made it
+at commit 1bc218e; since commit 9ed4c07 the change holds the pad and
+port nets while it routes, so the main line now makes run E07's ECO
+layout, which has had no release run.
 
 ## Release 1.2 status
 
