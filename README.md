@@ -420,6 +420,9 @@ HOME, beside an 8-job sign-off run on the same machine, passed in 20.7
 minutes of wall time and 160.6 minutes of CPU time at commit 038ca1d
 (main bench 857 s, mutants 1,237 s, patched bench 874 s, patched
 coverage 806 s). CI's own run of commit ada54ff, before release 1.2's
-bench was added, passed in 1,147 s (19.1 minutes).
+bench was added, passed in 1,147 s (19.1 minutes). On a later, faster machine of the same kind, `.ci/run` in a
+fresh clone of commit 053e422 with an empty `build/` and an empty HOME,
+with nothing else running, passed in 10.9 minutes of wall time and 94.1
+minutes of CPU time.
 
 `build/` holds every generated file and is not part of the repository.
