@@ -88,7 +88,7 @@ $(CLEAR_DIR)/base.checked: $(CLEAR_STAMP)/base.stamp
 $(CLEAR_STAMP)/route.stamp: FORCE
 	@scripts/stamp $@ flow/eco_metal.tcl $(CLEAR_CHANGE) flow/setup.tcl flow/route_report.tcl \
 	  flow/extract_corners.tcl flow/whole_nets.tcl flow/wire_order.py flow/eco_wires.py \
-	  scripts/wire_types.tcl scripts/check_eco_nets.py
+	  scripts/wire_types.tcl scripts/check_eco_nets.py flow/eco_route_held.py
 
 CLEAR_CHANGE = eco/alarm_clear.tcl
 
@@ -104,6 +104,7 @@ $(CLEAR_DIR)/clear.odb: $(CLEAR_DIR)/base.checked $(CLEAR_STAMP)/route.stamp
 	python3 flow/eco_wires.py $(CLEAR_DIR)/clear.def $(CLEAR_DIR)/reports/clear_nets.txt Metal4 \
 	  | tee $(CLEAR_DIR)/logs/eco_wires.log; [ $${PIPESTATUS[0]} -eq 0 ] || { rm -f $@; exit 1; }
 	python3 scripts/check_eco_nets.py $(BASE_DIR)/eco.def $(CLEAR_DIR)/clear.def $(CLEAR_DIR)/reports/clear_nets.txt \
+	  $(CLEAR_DIR)/reports/clear_released.txt \
 	  | tee $(CLEAR_DIR)/logs/check_eco_nets.log; [ $${PIPESTATUS[0]} -eq 0 ] || { rm -f $@; exit 1; }
 	openroad -no_init -exit -threads $(CLEAR_THREADS) -python flow/wire_order.py $@ $@.ordered \
 	  > $(CLEAR_DIR)/logs/wire_order.log 2>&1 || { cat $(CLEAR_DIR)/logs/wire_order.log; rm -f $@; exit 1; }

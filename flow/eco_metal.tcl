@@ -232,39 +232,196 @@ foreach net [dict values $touched] {
 puts "Nets routed again ([dict size $touched]): [join [lsort [dict keys $touched]] {, }]"
 global_route -end_incremental
 
-# Pad and port nets are held as FIXED while the edited nets are routed,
-# since the router's repair otherwise moves pieces of nearby nets, the
-# core clock's pad net among them. Holding every net left shorts at the
-# spares' pins that the router did not report.
-set pad_nets {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![dict exists $touched [$net getName]] && [pad_net $net] } {
-    lappend pad_nets $net
+# Every net outside the edit is held while the edited nets are routed.
+# The router's repair otherwise moves pieces of nearby nets, the core
+# clock's pad net and clock-tree nets among them, and a FIXED wire type
+# does not stop it (with every net FIXED it left shorts that it did not
+# report). flow/eco_route_held.py routes the edited nets in a session of
+# its own, in which every other net is special wiring, and their wiring
+# comes back here code for code.
+set held_prefix $build_dir/${output}_held
+set listing [open ${held_prefix}_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $listing $name
+}
+close $listing
+# Pins that had no net before the change, such as the taken spares'
+# outputs: a net that crosses one is released (eco_route_held.py)
+set connected_before {}
+foreach name [array names pins_before] {
+  foreach pin $pins_before($name) {
+    dict set connected_before $pin 1
   }
 }
-set held [wires_fix $pad_nets]
-puts "Nets held fixed: [dict size $held]"
-
-# The other nets keep their wires, and the edited ones follow their guides
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_thread_count $::env(ROUTE_THREADS)
-set route_args [list -output_drc $build_dir/reports/${output}_route_drc.rpt -or_seed 1 \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# Antennas are mended by jumpers alone, since a diode would be a new cell.
-# The jumper step reads the detailed routes, so it runs after the router.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -jumper_only -iterations 1
-  detailed_route {*}$route_args
+set listing [open ${held_prefix}_pins.txt w]
+foreach name [lsort [dict keys $touched]] {
+  foreach iterm [[dict get $touched $name] getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if { ![dict exists $connected_before $pin] } {
+      puts $listing "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+    }
+  }
 }
+close $listing
+write_guides ${held_prefix}.guide
+write_def ${held_prefix}.def
+set ::env(ECO_HELD_DEF)    ${held_prefix}.def
+set ::env(ECO_HELD_GUIDES) ${held_prefix}.guide
+set ::env(ECO_HELD_NETS)   ${held_prefix}_nets.txt
+set ::env(ECO_HELD_PINS)   ${held_prefix}_pins.txt
+set ::env(ECO_HELD_RELEASED) $build_dir/reports/${output}_released.txt
+set ::env(ECO_HELD_WIRES)  ${held_prefix}_wires.txt
+set ::env(ECO_HELD_DRC)    $build_dir/reports/${output}_route_drc.rpt
+file delete -force ${held_prefix}_wires.txt
+if { [catch {exec openroad -no_init -exit -threads $::env(ROUTE_THREADS) -python flow/eco_route_held.py \
+       >@ stdout 2>@ stderr} message] } {
+  eco_error "routing of the edited nets failed: $message"
+}
+
+# The wiring of each edited net, as the routing session wrote it
+proc held_wires {path} {
+  set wires {}
+  set name {}
+  set stream [open $path]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^net (\S+)$} $line -> net] } {
+      set name $net
+      dict set wires $name {}
+    } elseif { $line eq "end" } {
+      set name {}
+    } elseif { $name ne {} } {
+      dict lappend wires $name $line
+    } else {
+      close $stream
+      eco_error "$path: line outside a net: $line"
+    }
+  }
+  close $stream
+  return $wires
+}
+
+proc held_object {kind value} {
+  set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
+  switch $kind {
+    layer { set object [$tech findLayer $value] }
+    rule  { if { $value eq "-" } { return {} } ; set object [$block findNonDefaultRule $value] }
+    via   { set object [$tech findVia $value] }
+    bterm { set object [$block findBTerm $value] }
+  }
+  if { $object eq "NULL" } {
+    eco_error "no $kind $value in this database"
+  }
+  return $object
+}
+
+# Text lines to encoder items
+proc held_items {lines} {
+  set items {}
+  foreach line $lines {
+    set fields [split $line " "]
+    set args [lassign $fields kind]
+    switch $kind {
+      path         { lappend items [list path [held_object layer [lindex $args 0]] [held_object rule [lindex $args 1]]] }
+      junction     { lappend items [list junction [lindex $args 0] [held_object rule [lindex $args 1]]] }
+      junction_ext { lappend items [list junction_ext [lindex $args 0] [held_object rule [lindex $args 1]] [lindex $args 2]] }
+      short        { lappend items [list short [held_object layer [lindex $args 0]] [lindex $args 1] [held_object rule [lindex $args 2]]] }
+      virtual      { lappend items [list virtual [held_object layer [lindex $args 0]] [lindex $args 1] [held_object rule [lindex $args 2]]] }
+      point -
+      point_ext -
+      rect         { lappend items [list $kind {*}$args] }
+      tech_via     { lappend items [list tech_via [held_object via [lindex $args 0]]] }
+      iterm        {
+        lassign $args instance pin
+        set iterm [[eco_cell $instance] findITerm $pin]
+        if { $iterm eq "NULL" } {
+          eco_error "$instance has no pin $pin"
+        }
+        lappend items [list iterm $iterm]
+      }
+      bterm        { lappend items [list bterm [held_object bterm [lindex $args 0]]] }
+      default      { eco_error "wiring code $kind is not known: $line" }
+    }
+  }
+  return $items
+}
+
+# Encoder items back to text lines, to compare with what was read
+proc held_lines {items} {
+  set lines {}
+  foreach item $items {
+    set args [lassign $item kind]
+    switch $kind {
+      path         { lassign $args layer rule ; lappend lines "path [$layer getName] [held_rule_name $rule]" }
+      junction     { lassign $args junction rule ; lappend lines "junction $junction [held_rule_name $rule]" }
+      junction_ext { lassign $args junction rule extension ; lappend lines "junction_ext $junction [held_rule_name $rule] $extension" }
+      short        { lassign $args layer junction rule ; lappend lines "short [$layer getName] $junction [held_rule_name $rule]" }
+      virtual      { lassign $args layer junction rule ; lappend lines "virtual [$layer getName] $junction [held_rule_name $rule]" }
+      point -
+      point_ext -
+      rect         { lappend lines [join [list $kind {*}$args] " "] }
+      tech_via     { lappend lines "tech_via [[lindex $args 0] getName]" }
+      via          { lappend lines "via [[lindex $args 0] getName]" }
+      iterm        { set iterm [lindex $args 0] ; lappend lines "iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]" }
+      bterm        { lappend lines "bterm [[lindex $args 0] getName]" }
+    }
+  }
+  return $lines
+}
+
+proc held_rule_name {rule} {
+  if { $rule eq {} || $rule eq "NULL" } {
+    return "-"
+  }
+  return [$rule getName]
+}
+
+# Nets released over a new pin come back with the edited ones
+set released {}
+set stream [open $build_dir/reports/${output}_released.txt]
+while { [gets $stream name] >= 0 } {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [pad_net $net] || [dict exists $touched $name] } {
+    eco_error "$name cannot be released"
+  }
+  dict set released $name $net
+}
+close $stream
+puts "Nets released over new pins ([dict size $released]): [join [dict keys $released] {, }]"
+
+set wires [held_wires ${held_prefix}_wires.txt]
+if { [lsort [dict keys $wires]] ne [lsort [concat [dict keys $touched] [dict keys $released]]] } {
+  eco_error "the routing session returned wiring for [dict size $wires] nets, not the [dict size $touched] edited and [dict size $released] released"
+}
+dict for {name lines} $wires {
+  if { [dict exists $released $name] } {
+    set net [dict get $released $name]
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    set net [dict get $touched $name]
+  }
+  if { [$net getWire] ne "NULL" } {
+    eco_error "$name has wires before its routed wiring is read"
+  }
+  if { $lines eq {} } {
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      eco_error "$name has several pins and came back without wiring"
+    }
+    continue
+  }
+  set wire [odb::dbWire_create $net]
+  wire_encode $wire [held_items $lines] ROUTED
+  if { [held_lines [wire_paths $wire]] ne $lines } {
+    eco_error "the wiring of $name differs from the routing session's after encoding"
+  }
+}
+puts "Edited nets' wiring read back: [dict size $wires] nets"
+
+# The antenna rule, checked again on this database
 set violations [check_antennas -report_file $build_dir/reports/${output}_antennas.rpt]
 if { $violations > 0 } {
-  eco_error "$violations antenna violations after jumper repair"
+  eco_error "$violations antenna violations on the merged wiring"
 }
-
-# Held nets must come back exactly as they were
-puts "Nets released to ROUTED: [wires_release $held]"
 
 # ======================================================================
 # Wires and cells after routing
@@ -294,6 +451,6 @@ write_verilog -include_pwr_gnd $build_dir/${output}_pg.v
 # ======================================================================
 
 extract_corners $output
-require_whole_nets [dict values $touched]
+require_whole_nets [concat [dict values $touched] [dict values $released]]
 report_corners $output
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -2,11 +2,14 @@
 # ----------------------------------------------------------------------
 # check_eco_nets.py  Pad nets and unedited nets after an ECO
 # ----------------------------------------------------------------------
-"""Usage: check_eco_nets.py BASE_DEF ECO_DEF EDITED_LIST. Compares the
-NETS section of both DEFs net by net, connections and wiring. Exits 1 if
-a pad or port net missing from EDITED_LIST changed, if any net
-disappeared, or if a new net is not listed. Other nets that the router
-moved are listed, and counted in the summary."""
+"""Usage: check_eco_nets.py BASE_DEF ECO_DEF EDITED_LIST [RELEASED_LIST].
+Compares the NETS section of both DEFs net by net, connections and
+wiring. Nets in EDITED_LIST are the change; nets in RELEASED_LIST were
+released to the router because their wires lay over a pin that joined a
+net in the change, and may change in their wiring alone. Exits 1 if any
+other net changed, if a pad or port net is released, if a released net
+changed its connections, if any net disappeared, or if a new net is not
+listed."""
 
 import re
 import sys
@@ -58,6 +61,11 @@ def on_pad(text, pads):
     return False
 
 
+def connections(text):
+    head = re.split(r"\+ (ROUTED|FIXED|COVER|NOSHIELD|USE)", text)[0]
+    return sorted(re.findall(r"\( (\S+) (\S+) \)", head))
+
+
 def read_nets(path):
     try:
         definition = open(path)
@@ -105,9 +113,16 @@ def read_nets(path):
     return nets
 
 
-if len(sys.argv) != 4:
-    fail("usage: check_eco_nets.py BASE_DEF ECO_DEF EDITED_LIST")
-base_path, eco_path, list_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    fail("usage: check_eco_nets.py BASE_DEF ECO_DEF EDITED_LIST [RELEASED_LIST]")
+base_path, eco_path, list_path = sys.argv[1:4]
+released = set()
+if len(sys.argv) == 5:
+    try:
+        with open(sys.argv[4]) as listing:
+            released = {plain(line.strip()) for line in listing if line.strip()}
+    except OSError as error:
+        fail(f"cannot read {sys.argv[4]}: {error.strerror}")
 
 try:
     with open(list_path) as listing:
@@ -127,6 +142,8 @@ pads = read_pads(base_path)
 
 errors = []
 moved = []
+for name in sorted(released & edited):
+    errors.append(f"{name}: listed as edited and as released")
 for name in sorted(edited):
     if name not in base and name not in eco:
         errors.append(f"{name}: listed as edited, but in neither DEF")
@@ -135,25 +152,36 @@ for name in sorted(base):
         continue
     if name not in eco:
         errors.append(f"{name}: disappeared")
+    elif name in released:
+        kind = "clock" if "USE CLOCK" in base[name] else "signal"
+        if on_pad(base[name], pads):
+            errors.append(f"{name}: pad or port net released")
+        elif connections(eco[name]) != connections(base[name]):
+            errors.append(f"{name}: released, but its connections changed")
+        else:
+            moved.append((name, kind))
     elif eco[name] != base[name]:
         if on_pad(base[name], pads):
             errors.append(f"{name}: pad or port net changed outside the edit")
         else:
-            kind = "clock" if "USE CLOCK" in base[name] else "signal"
-            moved.append((name, kind))
+            errors.append(f"{name}: changed outside the edit, and not released")
 for name in sorted(eco):
     if name not in base and name not in edited:
         errors.append(f"{name}: new, but not listed as edited")
 
+for name in sorted(released):
+    if name not in base:
+        errors.append(f"{name}: listed as released, but not in the base")
 for name, kind in moved:
-    print(f"check_eco_nets: {name}: {kind} net rerouted in part outside the edit")
+    state = "rerouted in part" if eco[name] != base[name] else "unchanged"
+    print(f"check_eco_nets: {name}: {kind} net released over a new pin, {state}")
 for error in errors:
     print(f"check_eco_nets: {error}")
 compared = len(set(base) | set(eco))
 clocks = sum(1 for name, kind in moved if kind == "clock")
 summary = (f"{compared} nets compared, {len(edited)} edited, "
-           f"{len(moved)} others rerouted in part ({clocks} clock)")
+           f"{len(moved)} released over new pins ({clocks} clock)")
 if errors:
     print(f"check_eco_nets: FAIL, {len(errors)} offending nets, {summary}")
     sys.exit(1)
-print(f"check_eco_nets: PASS, no pad or port net changed, {summary}")
+print(f"check_eco_nets: PASS, {summary}, every other net unchanged")
