@@ -19,11 +19,11 @@ mayfly_tsi_clear,core_area_um2,2.15842e+06
 mayfly_tsi_clear,die_area_um2,4.80486e+06
 mayfly_tsi_clear,excepted_endpoints,8966
 mayfly_tsi_clear,exceptions,25
-mayfly_tsi_clear,hold_slack_ns,0.045499
+mayfly_tsi_clear,hold_slack_ns,0.045505
 mayfly_tsi_clear,max_delays_ns,108.587
 mayfly_tsi_clear,period_ns,8.5734
-mayfly_tsi_clear,power_mw,30.6253
-mayfly_tsi_clear,setup_slack_ns,0.165675
+mayfly_tsi_clear,power_mw,30.6256
+mayfly_tsi_clear,setup_slack_ns,0.162126
 mayfly_tsi_clear,synth_cells,21043
 mayfly_tsi_clear,timed_endpoints,42014
-mayfly_tsi_clear,wire_length_um,1.71647e+06
+mayfly_tsi_clear,wire_length_um,1.71648e+06
