@@ -227,19 +227,21 @@ and that test's result. A row stays open until its test exists and passes.
        ``flow/eco_wires.py`` stops on an edited wire above Metal4.
      - the ECO's own stops; sign-off's ``antenna``, ``routing``, ``lvs``
        and ``parasitics`` on the level ``mayfly_tsi_clear``
-     - partly met in runs E04 and V12: the 36 edited nets are routed on
-       Metal1 to Metal4 (2,354 um), none on a pad or port, no antenna
-       violation, so no jumper was needed, and the 24 nets with loads
-       whole after extraction; ``eco_wires.py`` fails on a net moved
-       above its top layer and on a net missing from the DEF. Missed: the
-       detailed router's repair also rerouted pieces of 17 nets outside
-       the edit, the core clock's pad net ``core_clk_core`` and 11
-       clock-tree nets among them (run V12, section 3), which the ECO's
-       own stops did not see. The flow now holds the pad and port nets
-       as fixed wires while it routes, and ``check_eco_nets.py`` stops
-       it on a changed pad or port net, failing on run V12's layout; run
-       E07 changed no pad net and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks) and the release bars. No release run of that
-       flow has been made
+     - met in run V14: the 36 edited nets are routed on Metal1 to Metal4
+       (2,348 um, Metal1 for pin access only), none on a pad or port, no
+       antenna violation, so no jumper was needed, and the edited and
+       released nets with loads whole after extraction; ``eco_wires.py``
+       fails on a net moved above its top layer and on a net missing from
+       the DEF. Runs V12 and V13 (earlier flows) let the router's repair
+       reroute pieces of 17 and 16 nets outside the edit, the core
+       clock's pad net among them in V12. The flow now routes the edited
+       nets with every other net held as special wiring
+       (``flow/eco_route_held.py``) and releases only the nets that lie
+       over a pin that the change connects, never a pad or port net;
+       ``check_eco_nets.py`` fails on any other changed net, and fails on
+       the layouts of runs V12 and V13. In run V14 no pad or port net
+       changed, and six released nets changed in part (run E08, section
+       1, gives the cause)
    * - R12-2
      - Global routing's database differs in bytes between builds, so a
        gate on every stage database would stop every clean build before

@@ -752,7 +752,7 @@ figures of the final layout are given in the table below.
 
 These are sign-off's figures for the final layout of release 1.1, run
 V11. Release 1.2's layout, with the alarm-clear change on spare cells,
-gives 30.63 mW in run V12. Between
+gives 30.63 mW in run V14. Between
 loads, a gated flop and the leaf buffers under its gate are not clocked,
 which is where the saving over release 1.0 comes from. In scan shift
 every gate is open and every flop is clocked on each shift cycle.
@@ -789,8 +789,8 @@ that activity with the extracted parasitics of the final layout.
      - 31.36 mW
      - 30.62 mW
 
-These shift figures are from run V12 on release 1.2's netlist, equal to
-run E04's (31.35 mW on release 1.1's). Every output pad follows a scan flop and toggles at
+These shift figures are from run V14 on release 1.2's netlist, equal to
+run V12's and E04's (31.35 mW on release 1.1's). Every output pad follows a scan flop and toggles at
 random, into the board loads of section 8 (10 pF on ``tx_*``, 5 pF on the
 host and status pins), so the pads are over a third of the figure; a
 tester's lighter loads give less. The SRAMs are enabled from scan flops
@@ -848,16 +848,14 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-Release 1.2 was built by run V12, one ``make signoff`` of commit 1bc218e
+Release 1.2 was built by run V14, one ``make signoff`` of commit 98783c2
 from a clean checkout, which rebuilt release 1.1's layout, matched its
 recorded sums, made the change and signed off both levels, each with
-SIGNOFF PASS and the release bars. Its ECO's detailed routing also
-rerouted pieces of 17 nets outside the change, the core clock's pad net
-and 11 clock-tree nets among them. They are whole, extracted and timed
-in that sign-off, but the change was meant to leave the pad nets alone,
-so this item stays open until a release run of the corrected ECO flow
-(development run E07) passes. The slack, scan and IR figures of this document come
-from run V11, on release 1.1's layout, which run V12 rebuilt with the
-same figures; on release 1.2's layout the worst setup slack is +0.161 ns
-against +0.188 ns. The alarm-event behaviour and the scan-shift power
-are release 1.2's, from run V12.
+SIGNOFF PASS and the release bars. Its ECO changed no pad or port net;
+besides the edited nets it rerouted pieces of six nets that lay over the
+spare pins it connects, one clock-tree leaf net among them, all whole,
+extracted and timed in that sign-off. The slack, scan and IR figures of
+this document come from run V11, on release 1.1's layout, which run V14
+rebuilt with the same figures; on release 1.2's layout the worst setup
+slack is +0.162 ns against +0.188 ns. The alarm-event behaviour and the
+scan-shift power are release 1.2's, from run V14.

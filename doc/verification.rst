@@ -297,8 +297,8 @@ fails at the clear of LOS after power-on, and ``spi`` fails too:
    fail run/test=alarm_clear: BENCH FAIL, after: [250498000] ERROR irq_n 1 in cycle 29216, with ALARM_EVENT 01 and IRQ_ENABLE 7f in cycle 29215
 
 The two levels' mutants and coverage are given in the table below, from
-sign-off's ``mutants`` and ``coverage`` in the release run V12, with 30
-mutants over all modules and 20 in control logic.
+sign-off's ``mutants`` and ``coverage`` in the release run V14, equal
+to run V12's, with 30 mutants over all modules and 20 in control logic.
 
 .. list-table::
    :header-rows: 1

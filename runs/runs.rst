@@ -245,6 +245,33 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - -
      - no pad net changed; 16 other nets rerouted in part; SIGNOFF PASS (30 checks), release bars (31)
+   * - V13
+     - release run of the E07 flow (commit 4704f29) from an empty build folder: 1.1's layout, its sums, the ECO with the pad and port nets held, project checks, both comparisons, both levels' sign-off with record and release bars, hand-off
+     - +0.166 (ECO level), +0.188 (1.1 level)
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - 1,215,488
+     - layout equal to E07's; SIGNOFF PASS on both levels (29 and 30 checks) and release bars (30 and 31); 16 nets outside the edit rerouted in part
+   * - E08
+     - alarm-clear ECO on a copy of run V12's base with every other net held as special wiring and the 8 nets over new pins released; sign-off of the ECO level
+     - +0.162
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - -
+     - ECO step 75 s; no pad net and no unreleased net changed, 6 released nets rerouted in part; SIGNOFF PASS (30 checks)
+   * - V14
+     - release 1.2 from an empty build folder (commit 98783c2): 1.1's layout, its sums, the ECO with every other net held, project checks, both comparisons, both levels' sign-off with record and release bars, hand-off
+     - +0.162 (ECO level), +0.188 (1.1 level)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 counted (845 bond-pad markers not counted)
+     - 1,215,488
+     - layout equal to E08's; SIGNOFF PASS on both levels (29 and 30 checks) and release bars (30 and 31); 6 released nets outside the edit rerouted in part
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -254,5 +281,6 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``e03_lomf_eco.rst``, ``c01_clean_signoff.rst``, ``p10_power_1_0.rst``,
 ``d01_repeatable_layout.rst``, ``k01_compare.rst``,
 ``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
-``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst`` and
-``e06_held_nets.rst`` (runs E06 and E07).
+``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst``,
+``e06_held_nets.rst`` (runs E06 and E07), ``v13_release.rst``,
+``e08_released_nets.rst`` and ``v14_release.rst``.

@@ -13,10 +13,10 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.2](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.2 without fill, from run
-V12 at commit 1bc218e (byte-equal to run E04's). It looks as release
-1.1's does, since the change is in metal alone. The wiring that differs from
-release 1.1 is drawn below, 200 um around the alarm registers, over the
-cells' diffusion and poly.
+V14 at commit 98783c2. It looks as release 1.1's does, since the change
+is in metal alone. The wiring that differs from release 1.1 is drawn
+below, 200 um around the alarm registers, over the cells' diffusion and
+poly.
 
 ![Wiring of the alarm-clear change](doc/layout_edit.png)
 
@@ -28,7 +28,7 @@ The table gives each release with its commit and verdicts.
 |---|---|---|---|---|
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
-| 1.2, alarm-clear events, metal-only on 1.1 | 1bc218e | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V12 | SIGNOFF PASS on both levels (30 and 31 passed), run V12; one plan requirement missed, see below | 30.63 mW |
+| 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
 
 Releases 1.0 and 1.1 are rebuilt from their commits, each in a clean
 checkout with an empty `build/`:
@@ -41,10 +41,9 @@ sign-offs and the hand-off views; its ECO flow and patch are kept only at
 that commit. Release 1.1's run builds its layout, its checks, its
 sign-off with the release bars and its hand-off. In the main line,
 `make signoff` builds release 1.2: release 1.1's layout, its recorded
-sums, the alarm-clear change and both levels' sign-off. Run V12 made it
-at commit 1bc218e; since commit 9ed4c07 the change holds the pad and
-port nets while it routes, so the main line now makes run E07's ECO
-layout, which has had no release run.
+sums, the alarm-clear change and both levels' sign-off. Run V14 made it
+at commit 98783c2; the commits after it change documents and records
+only.
 
 ## Release 1.2 status
 
@@ -57,16 +56,23 @@ the patch `eco/alarm_clear.patch` over the RTL, specification, interface
 description and bench, applied to a copy in `build/eco_clear`, with its
 own synthesis and the level `mayfly_tsi_clear`.
 
-Run V12 (`runs/v12_release.rst`) is the release run: one `make signoff`
-of commit 1bc218e in a fresh clone with an empty build folder, on a new
-machine, which ended with status 0 after 167 minutes. Both levels pass
-their whole sign-off with `--record` and then the release bars, with
-`signoff/pending` empty. One requirement of the plan is missed by that
-layout (first item under Open), so release 1.2 is signed off by sign-off
-but not closed. The main line's ECO flow has changed since (runs E06
-and E07); its release run has not been made.
+Run V14 (`runs/v14_release.rst`) is the release run: one `make signoff`
+of commit 98783c2 in a fresh clone with an empty build folder, which
+ended with status 0 after 170 minutes. Both levels pass their whole sign-off with
+`--record` and then the release bars, with `signoff/pending` empty, so
+release 1.2 is signed off. The items under Open stay listed with their
+reasons.
 
-Closed (run V12 unless named):
+Two earlier release runs made the same change with earlier ECO flows,
+and both levels passed there too: run V12 (commit 1bc218e), whose router
+rerouted pieces of 17 nets outside the edit, the core clock's pad net
+among them, and run V13 (commit 4704f29), which held the pad and port
+nets and still moved 16 clock-tree and signal nets
+(`runs/v12_release.rst`, `runs/v13_release.rst`). Run V14's flow holds
+every net outside the edit and releases only those that lie over a new
+pin (run E08, `runs/e08_released_nets.rst`).
+
+Closed (run V14 unless named):
 
 - The base: `eco.odb` and `eco_merged.gds` equal the full SHA-256 sums
   of `flow/release_1_1.sha256`, and every stage database equals run
@@ -75,14 +81,23 @@ Closed (run V12 unless named):
   is left out of the gate, since its bytes differ between builds.
 - The edit (`eco/alarm_clear.tcl` on `flow/eco_metal.tcl`): 12 spares of
   four groups, one of each kind a group, replace the four rising-edge
-  terms; the 36 edited nets are routed on Metal2 to Metal4 (2,354 um),
+  terms; the 36 edited nets are routed on Metal2 to Metal4 (2,348 um),
   none on a pad or port, no antenna violation, every net whole, 122,479
   cells unchanged. The base-layer XOR with release 1.1's GDS is empty on
   all 20 base layers.
+- No pad net is routed again. `flow/eco_route_held.py` routes the edited
+  nets with every other net held as special wiring, and releases to the
+  router only the 8 nets whose Metal2 lies over a pin that the change
+  connects (the taken spares' outputs, to which the base kept no
+  access); a pad or port net is never released. `scripts/check_eco_nets.py`
+  compares every net of the base's and the ECO's DEF: the 36 edited
+  nets and 6 of the released ones changed, one of them a clock-tree leaf
+  net, and every other net is unchanged. The check fails on run V12's
+  and run V13's layouts.
 - `mayfly_tsi_clear`: SIGNOFF PASS, 30 checks, and the release bars, 31
   checks; `frozen` 7 of 7 (base layers, placement, clock tree, pins, pin
   order, outline, ports) with 0 cells added, removed, resized or moved;
-  setup +0.161 ns, hold +0.046 ns, workload power 30.63 mW against the
+  setup +0.162 ns, hold +0.046 ns, workload power 30.63 mW against the
   goal of 36.4 mW. `mayfly_tsi` (release 1.1's layout, rebuilt): SIGNOFF
   PASS, 29 checks, and the release bars, 30 checks, with run V11's
   figures.
@@ -102,20 +117,6 @@ Closed (run V12 unless named):
 
 Open:
 
-- A pad net was routed again in the released layout. Besides the 36
-  edited nets, run V12's ECO rerouted short pieces of 17 other nets: the
-  core clock's pad net `core_clk_core`, 11 clock-tree nets and five
-  signal nets (`runs/v12_release.rst`, section 3). They are whole and
-  timed, and sign-off passes with them, but the plan asks that no pad net
-  be routed again. The main line's ECO flow now holds the pad and port
-  nets as fixed wires while it routes, and `scripts/check_eco_nets.py`
-  stops the flow on a changed pad or port net (it fails on run V12's
-  layout). Holding every net instead left seven Metal2 shorts that the
-  router did not report (run E06). With the pad nets held, run E07, on
-  a copy of run V12's base, changed no pad net, still moved pieces of
-  the same 11 clock-tree nets and five signal nets, and its ECO level passed its whole sign-off (SIGNOFF PASS, 30 checks, setup +0.166 ns, hold +0.045 ns, 30.63 mW), the release bars (31 checks) and the project checks (`runs/e06_held_nets.rst`).
-  No release run of this flow has been made, so the released layout is
-  still run V12's.
 - Branch coverage is 99.61% on the patched level (99.48% on release
   1.1's), below release 1.0's 99.74%. The three branches left need a
   faulty macro, which the bench may not force inside the design, or
@@ -125,35 +126,39 @@ Open:
   farthest cell is 150.5 um from an inverter, 0.5 um over 150 um, on
   release 1.1's layout and on the ECO's alike; the spare check judges
   the group distance, as the requirement states it.
+- The ECO still reroutes pieces of six nets outside the edit, named by
+  the flow before routing because they cross the new pins; the base's
+  spares keep no free access to their outputs. A base-layer release
+  could keep a Metal2 track free over each spare's output.
 - No tag marks the release.
 
 ## Release 1.2 targets
 
-Figures below are from run V12, at commit 1bc218e, on the ECO's database
+Figures below are from run V14, at commit 98783c2, on the ECO's database
 (`build/eco_clear/clear.odb`). Sign-off's figures are those of its run
 with `--record`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Base equal to release 1.1's | SHA-256 of `eco.odb` and `eco_merged.gds` as recorded | both equal; the gate stops on a changed merged GDS (run E04) | run V12, `make eco-clear-base` | met |
-| Base layers | XOR with release 1.1's GDS empty | 20 of 20 base layers equal, fill included | run V12, `make check-base-xor` | met |
-| Frozen layout | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins, pin order, outline and ports kept | 0, 0, 0, 0; `frozen` 7 of 7 | run V12, `frozen`, `goals` | met |
-| Edited nets | Metal2 to Metal4, no pad net routed again, none in parts | 36 edited nets, 2,354 um on Metal1 to Metal4, none on a pad or port, all whole, no antenna violation; 17 other nets rerouted in part, the core clock's pad net among them (run E07 with the main line's flow: no pad net changed) | run V12, ECO log, DEF comparison; run E07 | missed in the release |
-| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.161 ns of setup slack (release 1.1: +0.188 ns) | run V12, `slack` | met |
-| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast; +0.069 ns at slow | run V12, `slack` | met |
-| Workload power, typical corner | at most 36.4 mW | 30.63 mW | run V12, `power`, `goals` | met |
-| Static IR drop at the workload | 1.6% per rail | 0.362% on VDD, 0.340% on VSS | run V12, `ir` | met |
-| Register arrivals about the clock's mean | 0.30 ns at slow | 0.271 ns worst | run V12, `make check-clear` | met |
-| Spares left for the next change | 2% of cell area; every cell within 150 um of an unused spare of each kind | 972 of 984 unused, 4.91%; 147.9 um to a group for every kind (150.5 um to the nearest unused inverter cell itself) | run V12, `make check-spares` | met as the requirement measures it |
-| Scan, reset, MBIST on the ECO's netlist | pass | scan shift through all 8 chains, four-state reset, MBIST clean and with a stuck bit all pass | run V12, `make clear-sims` | met |
-| Scan-shift power at 25 MHz, typical | (figure) | 31.36 mW | run V12, `make shift-power` | - |
-| New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | run V12, `bench`; failure on 1.1's RTL shown in `doc/verification.rst` | met |
-| Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | run V12, `make eco-clear-compare` | met |
-| Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | run V12, `mutants` | met |
-| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.83% of lines, 99.61% of branches | run V12, `coverage` | lines met, branches missed |
-| DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run V12 | met |
-| Sign-off record | figures within 2% of `runs/signoff.csv` | every figure of both levels equal to its record; `record` 16 of 16 on each | run V12, release bars | met |
-| Release run | one `make signoff` from a clean checkout, both levels with the release bars | exit 0 in 167 minutes, SIGNOFF PASS on both levels with and without the release bars | run V12 | met |
+| Base equal to release 1.1's | SHA-256 of `eco.odb` and `eco_merged.gds` as recorded | both equal; the gate stops on a changed merged GDS (run E04) | run V14, `make eco-clear-base` | met |
+| Base layers | XOR with release 1.1's GDS empty | 20 of 20 base layers equal, fill included | run V14, `make check-base-xor` | met |
+| Frozen layout | 0 cells added, removed, resized or moved; base layers, placement, clock tree, pins, pin order, outline and ports kept | 0, 0, 0, 0; `frozen` 7 of 7 | run V14, `frozen`, `goals` | met |
+| Edited nets | Metal2 to Metal4, no pad net routed again, none in parts | 36 edited nets, 2,348 um on Metal1 to Metal4 (Metal1 for pin access only), no pad or port net changed, all whole, no antenna violation; 6 other nets changed in part, each named before routing for lying over a new pin | run V14, ECO log, `check_eco_nets.py` | met |
+| Core clock at slow, 5% OCV, 250 ps uncertainty | 8.5734 ns | +0.162 ns of setup slack (release 1.1: +0.188 ns) | run V14, `slack` | met |
+| Hold at slow and fast | met in every mode | +0.046 ns worst, at fast | run V14, `slack` | met |
+| Workload power, typical corner | at most 36.4 mW | 30.63 mW | run V14, `power`, `goals` | met |
+| Static IR drop at the workload | 1.6% per rail | 0.362% on VDD, 0.340% on VSS | run V14, `ir` | met |
+| Register arrivals about the clock's mean | 0.30 ns at slow | 0.272 ns worst | run V14, `make check-clear` | met |
+| Spares left for the next change | 2% of cell area; every cell within 150 um of an unused spare of each kind | 972 of 984 unused, 4.91%; 147.9 um to a group for every kind (150.5 um to the nearest unused inverter cell itself) | run V14, `make check-spares` | met as the requirement measures it |
+| Scan, reset, MBIST on the ECO's netlist | pass | scan shift through all 8 chains, four-state reset, MBIST clean and with a stuck bit all pass | run V14, `make clear-sims` | met |
+| Scan-shift power at 25 MHz, typical | (figure) | 31.36 mW | run V14, `make shift-power` | - |
+| New bench run `alarm_clear` | passes on the patched RTL, fails on release 1.1's; about an existing run's length | passes; fails on 1.1's RTL with `irq_n 1 in cycle 29216` at the clear of LOS; 5.41 ms against a median of 6.27 ms | run V14, `bench`; failure on 1.1's RTL shown in `doc/verification.rst` | met |
+| Lockstep comparison with release 1.0 and the change | every port, every cycle | 9 of 9 runs | run V14, `make eco-clear-compare` | met |
+| Mutants, patched level | release 1.0's 26 of 30 and 19 of 20 | 26 of 30, 19 of 20 | run V14, `mutants` | met |
+| Coverage, patched level | release 1.0's 99.7% of lines and branches | 99.83% of lines, 99.61% of branches | run V14, `coverage` | lines met, branches missed |
+| DRC, LVS, antenna, parasitics, equivalence, RTL match | clean, proved | all pass on the ECO level | run V14 | met |
+| Sign-off record | figures within 2% of `runs/signoff.csv` | every figure of both levels equal to its record; `record` 16 of 16 on each | run V14, release bars | met |
+| Release run | one `make signoff` from a clean checkout, both levels with the release bars | exit 0 in 170 minutes, SIGNOFF PASS on both levels with and without the release bars | run V14 | met |
 
 ## Release 1.1 status
 
@@ -390,7 +395,7 @@ repository.
 | `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
 | `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
 | `make compare-1.0` | the lockstep comparison of the RTL with release 1.0 and the alarm change on every bench run |
-| `make eco-clear` | release 1.2's change on the built 1.1 layout: the patched copy and its synthesis, the base sums, the spare-cell edit and its routing with the pad and port nets held, the check that no pad or port net changed, extraction, GDS, base-layer XOR and simulation netlist |
+| `make eco-clear` | release 1.2's change on the built 1.1 layout: the patched copy and its synthesis, the base sums, the spare-cell edit and its routing with every other net held (`flow/eco_route_held.py`), the check that no net changed but the edited and released ones, extraction, GDS, base-layer XOR and simulation netlist |
 | `make eco-clear-bench`, `make eco-clear-function` | the patched level's bench, and its bench with coverage and mutants |
 | `make eco-clear-compare` | the lockstep comparison of the patched RTL with release 1.0 and the same change |
 | `make check-clear`, `make clear-sims`, `make clear-endpoints` | utilization, decap, clocks and routing layers; scan, reset and MBIST simulations; endpoint reports, all on the ECO's database |
