@@ -428,6 +428,9 @@ coverage 806 s). CI's own run of commit ada54ff, before release 1.2's
 bench was added, passed in 1,147 s (19.1 minutes). On a later, faster machine of the same kind, `.ci/run` in a
 fresh clone of commit 053e422 with an empty `build/` and an empty HOME,
 with nothing else running, passed in 10.9 minutes of wall time and 94.1
-minutes of CPU time.
+minutes of CPU time. The same in a fresh clone of commit 2a649cd, release
+1.2's documents on run V14's flow, passed in 11.3 minutes of wall time
+(681 s) and 105 minutes of CPU time; CI's own run of the landing before
+it passed in 539 s.
 
 `build/` holds every generated file and is not part of the repository.
