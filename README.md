@@ -430,7 +430,7 @@ fresh clone of commit 053e422 with an empty `build/` and an empty HOME,
 with nothing else running, passed in 10.9 minutes of wall time and 94.1
 minutes of CPU time. The same in a fresh clone of commit 2a649cd, release
 1.2's documents on run V14's flow, passed in 11.3 minutes of wall time
-(681 s) and 105 minutes of CPU time; CI's own run of the landing before
-it passed in 539 s.
+(681 s) and 105 minutes of CPU time; CI's own run of the previous
+landing, commit 4704f29, passed in 539 s.
 
 `build/` holds every generated file and is not part of the repository.
