@@ -234,9 +234,10 @@ global_route -end_incremental
 
 # Every net outside the edit is held while the edited nets are routed.
 # The router's repair otherwise moves pieces of nearby nets, the core
-# clock's pad net and clock-tree nets among them, and a FIXED wire type
-# does not stop it (with every net FIXED it left shorts that it did not
-# report). flow/eco_route_held.py routes the edited nets in a session of
+# clock's pad net and clock-tree nets among them. With every other net
+# FIXED it kept their wires but left shorts on the new pins that it did
+# not report (run E06); special wiring is an obstacle whose shorts it
+# reports. flow/eco_route_held.py routes the edited nets in a session of
 # its own, in which every other net is special wiring, and their wiring
 # comes back here code for code.
 set held_prefix $build_dir/${output}_held

@@ -18,9 +18,11 @@ Released nets are listed in ECO_HELD_RELEASED; a pad or port net is never
 released, and the session stops instead.
 
 The detailed router's repair moves pieces of nearby nets, clock-tree and
-pad nets among them, and a FIXED wire type does not stop it; a special
-net is an obstacle that it never reroutes. Held this way, no net outside
-the edit changes. The session starts from the DEF, since the conversion
+pad nets among them. Nets held as FIXED kept their wires, but the router
+left shorts on the new pins without reporting them (run E06); a special
+net is an obstacle that it never reroutes, and shorts against it are
+reported. Held this way, no net outside the edit and the released ones
+changes. The session starts from the DEF, since the conversion
 on a database read from its .odb crashed in other flows."""
 
 import os

@@ -227,3 +227,12 @@ makes. The release bars then ran against them, 18:36 to 18:55:
 - In the copied clone, ``make`` streamed release 1.1's merged GDS again,
   since the clone's GDS scripts were newer than the copied files, and
   the result still matched its recorded sum.
+
+5. Later finding
+================
+
+Run E08 (``e08_released_nets.rst``, section 1) found where E06's seven
+Metal2 shorts lie: on the output pins of taken spares, which the base
+kept no access to and which other nets' Metal2 crosses. The FIXED wires
+stayed in place, as section 1 expected, and the router shorted onto them
+there without reporting it; it did not route around them.

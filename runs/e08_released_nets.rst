@@ -22,11 +22,12 @@ tie net and its output is open, so the base's router kept no access to
 the output, and nets of the base run Metal2 wires across those pins. A
 new load or driver on such a pin needs a Via1 and a Metal2 landing where
 another net's wire lies. Held as FIXED, that wire stayed and the short
-was left; free, the router's repair moved it and, once windows were
-ripped up, other nets nearby and elsewhere (runs V12 and E07). The same
-sessions showed that a FIXED wire type does not keep the router's repair
-off a net in general: the E07 flow held only the pad nets, and no pad net
-crossed a new pin.
+was left, unreported by the router (run E06); free, the router's repair
+moved it and, once windows were ripped up, other nets nearby and
+elsewhere (runs V12 and E07). The E07 flow held only the pad nets, and no
+pad net crosses a new pin, so it passed while other nets still moved.
+Held as special wiring instead, the same shorts are reported by the
+router (section 3), so the nets over new pins are released to it.
 
 2. Method
 =========

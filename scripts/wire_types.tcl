@@ -157,8 +157,11 @@ proc wire_encode {wire items type} {
 # Nets held as fixed
 # ======================================================================
 
-# The detailed router keeps a net whose wire is FIXED and routes around
-# it. Each net's codes are kept, the wire is written again as FIXED, and
+# The detailed router keeps a net whose wire is FIXED, but left shorts
+# against such wires at pins that it had to reach without reporting them
+# (run E06), so the ECO flow holds nets as special wiring instead
+# (flow/eco_route_held.py); these procedures serve the round-trip test
+# scripts/check_wire_types.tcl. Each net's codes are kept, the wire is written again as FIXED, and
 # the rewrite must differ only in the type bits, or the flow stops.
 proc wires_fix {nets} {
   set held {}

@@ -42,8 +42,8 @@ that commit. Release 1.1's run builds its layout, its checks, its
 sign-off with the release bars and its hand-off. In the main line,
 `make signoff` builds release 1.2: release 1.1's layout, its recorded
 sums, the alarm-clear change and both levels' sign-off. Run V14 made it
-at commit 98783c2; the commits after it change documents and records
-only.
+at commit 98783c2; the commits after it change documents, records and
+code comments only.
 
 ## Release 1.2 status
 
