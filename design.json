@@ -67,7 +67,8 @@
       "+test=idle_bist",
       "+test=drift",
       "+test=workload",
-      "+test=lomf_sticky"
+      "+test=lomf_sticky",
+      "+test=alarm_clear"
     ]
   },
   "spec": "doc/specification.rst",

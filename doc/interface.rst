@@ -181,8 +181,8 @@ given in the table below.
      - ``ALARM_EVENT``
      - RW1C
      - ``0x0000``
-     - bits 0 to 4 set on each rising edge of the ``ALARM`` state bits,
-       bits 5 and 6 on each event
+     - bits 0 to 3 set on each raise and each clear of the ``ALARM``
+       state bits, bit 4 on each raise of LOMF, bits 5 and 6 on each event
    * - ``0x0012``
      - ``IRQ_ENABLE``
      - RW
@@ -226,6 +226,14 @@ in use (84 in VT1.5 mode, 63 in TU-12 mode), and drive the alarm pins
 directly. Tributary status of a tributary that is not in use reads 0.
 ``ALARM`` bit 4 is set while any tributary in use is in LOMF and holds
 until it is read. It drives ``alarm_lomf``, which holds with it.
+
+``ALARM_EVENT`` bits 0 to 3 are set one core cycle after their ``ALARM``
+state bit changes in either direction, so both the raise and the clear of
+an alarm interrupt the host through ``IRQ_ENABLE``. Bit 4 is set when the
+held LOMF bit is raised and not when a read of ``ALARM`` clears it. A
+write of ``ALARM_EVENT`` clears the bits written as 1 and leaves the
+others. ``irq_n`` is low from the core cycle after a bit of
+``ALARM_EVENT & IRQ_ENABLE`` is set until the cycle after none is.
 
 A field that clears on read is cleared by the read-complete strobe of a
 read of its register, not by the read request. A counter is reduced by the
@@ -277,8 +285,13 @@ address or resource.
        normally.
    * - ``bist_start`` pin and ``CONTROL.bist_run`` together
      - One MBIST run.
-   * - ``ALARM_EVENT`` write-one-to-clear in the cycle of a new event
-     - The event wins, and the bit stays set.
+   * - ``ALARM_EVENT`` write-one-to-clear in the cycle in which an event,
+       the raise or the clear of an alarm, sets the same bit
+     - The event wins, and the bit stays set. A write one cycle earlier is
+       undone by the event, and a write one cycle later clears the bit.
+   * - read of ``ALARM_EVENT`` while an alarm is raised or cleared
+     - The read returns the register as it stood in the cycle of its
+       capture. An event after the capture is kept for the next read.
    * - read-complete strobe of a clear-on-read register in the cycle of a
        new event
      - The event wins, and is kept for the next read.

@@ -255,15 +255,49 @@ foreach name [array names pins_before] {
   }
 }
 set listing [open ${held_prefix}_pins.txt w]
+set new_pins {}
 foreach name [lsort [dict keys $touched]] {
   foreach iterm [[dict get $touched $name] getITerms] {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     if { ![dict exists $connected_before $pin] } {
       puts $listing "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      lappend new_pins $iterm
     }
   }
 }
 close $listing
+
+# The base keeps a blockage on Metal2 and Via1 over each spare's output
+# (flow/route_global.tcl), so that no base net lies over it. The
+# blockages over the new pins are lifted here, before the edited nets are
+# routed; those over the spares left unused stay for a later change.
+set lift_margin [[[[ord::get_db] getTech] findLayer Metal2] getSpacing]
+set lifted 0
+set unblocked {}
+foreach iterm $new_pins {
+  set box [$iterm getBBox]
+  set x0 [expr {[$box xMin] - $lift_margin}]
+  set y0 [expr {[$box yMin] - $lift_margin}]
+  set x1 [expr {[$box xMax] + $lift_margin}]
+  set y1 [expr {[$box yMax] + $lift_margin}]
+  set found 0
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    set obox  [$obstruction getBBox]
+    if { [$layer getName] ni {Metal2 Via1} } {
+      continue
+    }
+    if { [$obox xMin] < $x1 && $x0 < [$obox xMax] && [$obox yMin] < $y1 && $y0 < [$obox yMax] } {
+      odb::dbObstruction_destroy $obstruction
+      incr lifted
+      incr found
+    }
+  }
+  if { $found == 0 } {
+    lappend unblocked [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+puts "Spare output blockages lifted: $lifted over [llength $new_pins] new pins; new pins without a blockage: [llength $unblocked] [lrange $unblocked 0 11]"
 write_guides ${held_prefix}.guide
 write_def ${held_prefix}.def
 set ::env(ECO_HELD_DEF)    ${held_prefix}.def

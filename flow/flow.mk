@@ -11,7 +11,7 @@ export FLOW_SDC           ?= constraints/flow.sdc
 # 2,165,655 um2, a side of 1,471.6 um
 export CORE_SIZE          ?= 1472
 export PLACE_DENSITY      ?= 0.60
-export SPARE_PITCH        ?= 140
+export SPARE_PITCH        ?= 120
 # Repair aims past the flow's own estimate, which read 0.5 ns better than
 # sign-off's extraction on the routed layout of run B04
 export SETUP_SLACK_MARGIN ?= 0.30

@@ -115,6 +115,65 @@ foreach bterm [$block getBTerms] {
 puts "Second port pins dropped: $dropped"
 
 # ======================================================================
+# Blockages over the spares' outputs
+# ======================================================================
+
+# A spare's output has no net in the base, so the router has no reason to
+# keep an access to it and may lay another net's Metal2 over it; a later
+# metal change that takes the spare must then reroute that net. A
+# blockage on Metal2 and on Via1 over each spare output, the pin box
+# widened by one Metal2 spacing (the window that the ECO routing's release
+# test measures), keeps the access free. The spares are FIRM since their
+# legalization, so the blockages are made from their final places; a
+# spare found elsewhere stops the stage. An ECO flow lifts the blockages
+# before it routes a change.
+set metal2 [[$db getTech] findLayer Metal2]
+set via1   [[$db getTech] findLayer Via1]
+set spare_margin [$metal2 getSpacing]
+set spare_outputs 0
+set spare_moved {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  set x_property [odb::dbIntProperty_find $inst spare_x]
+  set y_property [odb::dbIntProperty_find $inst spare_y]
+  set o_property [odb::dbStringProperty_find $inst spare_orient]
+  lassign [$inst getLocation] x y
+  if { $x_property eq "NULL" || $y_property eq "NULL" || $o_property eq "NULL" ||
+       [$x_property getValue] != $x || [$y_property getValue] != $y ||
+       [$o_property getValue] ne [$inst getOrient] || [$inst getPlacementStatus] ne "FIRM" } {
+    lappend spare_moved [$inst getName]
+    continue
+  }
+  # Tie cells drive their spare's inputs, so only the spares' own outputs
+  # are blocked
+  if { ![regexp {^spare_\d+_\d+_(nand|nor|inv|aoi|mux|flop)\d+$} [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $spare_margin}]
+    set y0 [expr {[$box yMin] - $spare_margin}]
+    set x1 [expr {[$box xMax] + $spare_margin}]
+    set y1 [expr {[$box yMax] + $spare_margin}]
+    odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1
+    odb::dbObstruction_create $block $via1 $x0 $y0 $x1 $y1
+    incr spare_outputs
+  }
+}
+if { [llength $spare_moved] } {
+  error "spares not FIRM at their legalized places: [lrange $spare_moved 0 9]"
+}
+if { $spare_outputs == 0 } {
+  error "no spare output found for the blockages"
+}
+puts "Spare output blockages: $spare_outputs outputs, each on Metal2 and Via1, [expr {$spare_margin / double($dbu)}] um beyond the pin"
+
+# ======================================================================
 # Global route
 # ======================================================================
 

@@ -113,4 +113,23 @@ puts [format "Spare groups: %d, %.0f um2" $groups $area]
 detailed_placement
 check_placement
 
+# Once legalized, every group member is FIRM, so that no later placement,
+# buffering or mirroring step moves or flips it, and the blockages made
+# over the spares' outputs before global routing stay over them. The
+# legalized place and orientation go into the database as properties of
+# each member, for the checks on the final layout.
+set fixed 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  odb::dbIntProperty_create $inst spare_x $x
+  odb::dbIntProperty_create $inst spare_y $y
+  odb::dbStringProperty_create $inst spare_orient [$inst getOrient]
+  incr fixed
+}
+puts "Spare group members FIRM at their legalized places: $fixed"
+
 write_db $build_dir/6_spares.odb

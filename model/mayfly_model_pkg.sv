@@ -76,6 +76,18 @@ package mayfly_model_pkg;
   localparam int CONNECTION_IDLE     = 11;
   localparam int CONNECTION_LOOPBACK = 12;
 
+  // ALARM_EVENT one core cycle on. 'state' and 'previous' are the ALARM
+  // state bits of the last two cycles, 'clear' the data of a write of
+  // ALARM_EVENT in this cycle, else 0. An event beats the clear.
+  function automatic logic [6:0] alarm_event_next(logic [6:0] current, logic [4:0] state, logic [4:0] previous,
+                                                  logic [1:0] line_events, logic [6:0] clear);
+    logic [6:0] set;
+    set[3:0] = state[3:0] ^ previous[3:0];
+    set[4]   = state[4] & ~previous[4];
+    set[6:5] = line_events;
+    return (current & ~clear) | set;
+  endfunction
+
   // ====================================================================
   // Pointer words
   // ====================================================================

@@ -449,6 +449,8 @@ module mayfly_core (
   logic [15:0] host_rdata;
   logic        host_read_done;
   logic [14:0] host_read_done_addr;
+  logic        host_addr_load;
+  logic [14:0] host_addr_next;
 
   spi_if u_spi_if (
     .clk_spi             (clk_spi),
@@ -465,7 +467,9 @@ module mayfly_core (
     .host_ack            (host_ack),
     .host_rdata          (host_rdata),
     .host_read_done      (host_read_done),
-    .host_read_done_addr (host_read_done_addr)
+    .host_read_done_addr (host_read_done_addr),
+    .host_addr_load      (host_addr_load),
+    .host_addr_next      (host_addr_next)
   );
 
   regs u_regs (
@@ -480,6 +484,8 @@ module mayfly_core (
     .host_rdata          (host_rdata),
     .host_read_done      (host_read_done),
     .host_read_done_addr (host_read_done_addr),
+    .host_addr_load      (host_addr_load),
+    .host_addr_next      (host_addr_next),
     .cm_host_req         (cm_host_req),
     .cm_host_we          (cm_host_we),
     .cm_host_addr        (cm_host_addr),

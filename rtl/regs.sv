@@ -18,6 +18,8 @@ module regs #(
   output logic [15:0] host_rdata,
   input  logic        host_read_done,
   input  logic [14:0] host_read_done_addr,
+  input  logic        host_addr_load,
+  input  logic [14:0] host_addr_next,
 
   output logic        cm_host_req,
   output logic        cm_host_we,
@@ -103,13 +105,11 @@ module regs #(
 
   logic start;
   logic is_connection;
-  logic is_trib;
   logic served;
   logic write_served;
 
   assign start         = host_req & ~host_ack & ~cm_host_req;
   assign is_connection = (host_addr[14:11] == PAGE_CONNECTION);
-  assign is_trib       = (host_addr[14:7] == PAGE_TRIB_STATUS);
   assign served        = start & ~mem_busy;
   assign write_served  = served & host_we;
 
@@ -283,7 +283,7 @@ module regs #(
 
   logic [4:0] alarm_state;
   logic [4:0] alarm_prev;
-  logic [4:0] alarm_rise;
+  logic [4:0] alarm_change;
   logic       lomf_level;
   logic       lomf_next;
 
@@ -303,7 +303,11 @@ module regs #(
     end
   end
 
-  assign alarm_rise = alarm_state & ~alarm_prev;
+  // LOS, LOP, AIS and LOF report a raise and a clear. LOMF reports its
+  // raise only, because the read that clears it would otherwise post an
+  // event and interrupt the host that read it.
+  assign alarm_change[3:0] = alarm_state[3:0] ^ alarm_prev[3:0];
+  assign alarm_change[4]   = alarm_state[4] & ~alarm_prev[4];
 
   assign alarm_los  = alarm_state[0];
   assign alarm_lop  = alarm_state[1];
@@ -315,7 +319,7 @@ module regs #(
   logic [6:0] event_set;
 
   assign line_event = {ing_overflow, egr_realign};
-  assign event_set  = {line_event, alarm_rise};
+  assign event_set  = {line_event, alarm_change};
 
   // ALARM_EVENT, write one to clear, and the event wins
   logic [6:0] alarm_event;
@@ -338,6 +342,83 @@ module regs #(
       irq_n <= ~|(alarm_event & irq_enable);
     end
   end
+
+  // ====================================================================
+  // Read select
+  // ====================================================================
+
+  // The read multiplexer takes a one-hot select that is decoded from the
+  // address the bridge loads into host_addr and registered here at the
+  // same edge, under the same synchronized request. It therefore always
+  // equals the decode of host_addr, and the read keeps its cycle, while
+  // the path from the bridge's address register across the core ends at
+  // these registers instead of at host_rdata.
+  localparam int SEL_ID      = 0;
+  localparam int SEL_CONTROL = 1;
+  localparam int SEL_STATUS  = 2;
+  localparam int SEL_BIST    = 3;
+  localparam int SEL_IDLE    = 4;
+  localparam int SEL_ALARM   = 5;
+  localparam int SEL_EVENT   = 6;
+  localparam int SEL_ENABLE  = 7;
+  localparam int SEL_PARITY  = 8;
+  localparam int SEL_CRC     = 9;
+  localparam int SEL_POINTER = 10;
+  localparam int SEL_PATH    = 11;
+  localparam int SEL_TRIB    = 12;
+  localparam int SELECTS     = 13;
+  localparam int TRIB_ROWS   = (TRIBS + 7) / 8;
+
+  function automatic logic [SELECTS-1:0] read_decode(input logic [14:0] addr);
+    logic [SELECTS-1:0] select;
+    select = '0;
+    case (addr)
+      ADDR_ID            : select[SEL_ID]      = 1'b1;
+      ADDR_CONTROL       : select[SEL_CONTROL] = 1'b1;
+      ADDR_STATUS        : select[SEL_STATUS]  = 1'b1;
+      ADDR_BIST_STATUS   : select[SEL_BIST]    = 1'b1;
+      ADDR_IDLE_CODE     : select[SEL_IDLE]    = 1'b1;
+      ADDR_ALARM         : select[SEL_ALARM]   = 1'b1;
+      ADDR_ALARM_EVENT   : select[SEL_EVENT]   = 1'b1;
+      ADDR_IRQ_ENABLE    : select[SEL_ENABLE]  = 1'b1;
+      ADDR_PARITY_COUNT  : select[SEL_PARITY]  = 1'b1;
+      ADDR_CRC_COUNT     : select[SEL_CRC]     = 1'b1;
+      ADDR_POINTER_COUNT : select[SEL_POINTER] = 1'b1;
+      ADDR_PATH_STATUS   : select[SEL_PATH]    = 1'b1;
+      default            : select[SEL_TRIB]    = (addr[14:7] == PAGE_TRIB_STATUS);
+    endcase
+    return select;
+  endfunction
+
+  // Tributary index in two one-hot parts, eight tributaries to a row
+  function automatic logic [TRIB_ROWS-1:0] trib_row(input logic [14:0] addr);
+    return TRIB_ROWS'(1) << addr[6:3];
+  endfunction
+
+  function automatic logic [7:0] trib_column(input logic [14:0] addr);
+    return 8'(1) << addr[2:0];
+  endfunction
+
+  logic [SELECTS-1:0]   read_select;
+  logic [TRIB_ROWS-1:0] read_trib_row;
+  logic [7:0]           read_trib_column;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select      <= read_decode('0);
+      read_trib_row    <= trib_row('0);
+      read_trib_column <= trib_column('0);
+    end else if (host_addr_load) begin
+      read_select      <= read_decode(host_addr_next);
+      read_trib_row    <= trib_row(host_addr_next);
+      read_trib_column <= trib_column(host_addr_next);
+    end
+  end
+
+  // The select always equals the decode of host_addr
+  a_read_select : assert property (@(posedge clk) disable iff (!rst_n)
+    (read_select == read_decode(host_addr)) && (read_trib_row == trib_row(host_addr)) &&
+    (read_trib_column == trib_column(host_addr)));
 
   // ====================================================================
   // Clear on read
@@ -377,10 +458,8 @@ module regs #(
     end
   end
 
-  assign read_alarm   = start & ~host_we & (host_addr == ADDR_ALARM);
-  assign read_counter = (host_addr == ADDR_PARITY_COUNT) |
-                        (host_addr == ADDR_CRC_COUNT) |
-                        (host_addr == ADDR_POINTER_COUNT);
+  assign read_alarm   = start & ~host_we & read_select[SEL_ALARM];
+  assign read_counter = read_select[SEL_PARITY] | read_select[SEL_CRC] | read_select[SEL_POINTER];
 
   assign read_capture = (start & ~host_we) | in_reset;
 
@@ -518,37 +597,32 @@ module regs #(
   // Read data
   // ====================================================================
 
-  logic [6:0] trib_index;
   logic [3:0] trib_status;
-
-  assign trib_index = host_addr[6:0];
 
   always_comb begin
     trib_status = '0;
     for (int t = 0; t < TRIBS; t++) begin
-      if (trib_index == 7'(t)) begin
-        trib_status = {trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]} & {4{in_use[t]}};
+      if (read_trib_row[t / 8] & read_trib_column[t % 8]) begin
+        trib_status = trib_status |
+                      ({trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]} & {4{in_use[t]}});
       end
     end
   end
 
   always_comb begin
-    read_value = '0;
-    case (host_addr)
-      ADDR_ID            : read_value = DEVICE_ID;
-      ADDR_CONTROL       : read_value = {12'b0, cfg_e1_cas, cfg_e1_crc4, cfg_ds1_esf, cfg_tu12};
-      ADDR_STATUS        : read_value = {12'b0, bist_fail, bist_done, bist_running, init_busy};
-      ADDR_BIST_STATUS   : read_value = {11'b0, bist_fail, bist_fail_macro};
-      ADDR_IDLE_CODE     : read_value = {4'b0, idle_code};
-      ADDR_ALARM         : read_value = {9'b0, alarm_sticky, alarm_state};
-      ADDR_ALARM_EVENT   : read_value = {9'b0, alarm_event};
-      ADDR_IRQ_ENABLE    : read_value = {9'b0, irq_enable};
-      ADDR_PARITY_COUNT  : read_value = parity_count;
-      ADDR_CRC_COUNT     : read_value = crc_count;
-      ADDR_POINTER_COUNT : read_value = pointer_count;
-      ADDR_PATH_STATUS   : read_value = {7'b0, path_los, 1'b0, path_ais, 1'b0, path_lop};
-      default            : read_value = is_trib ? {12'b0, trib_status} : 16'h0000;
-    endcase
+    read_value = ({16{read_select[SEL_ID]}}      & DEVICE_ID) |
+                 ({16{read_select[SEL_CONTROL]}} & {12'b0, cfg_e1_cas, cfg_e1_crc4, cfg_ds1_esf, cfg_tu12}) |
+                 ({16{read_select[SEL_STATUS]}}  & {12'b0, bist_fail, bist_done, bist_running, init_busy}) |
+                 ({16{read_select[SEL_BIST]}}    & {11'b0, bist_fail, bist_fail_macro}) |
+                 ({16{read_select[SEL_IDLE]}}    & {4'b0, idle_code}) |
+                 ({16{read_select[SEL_ALARM]}}   & {9'b0, alarm_sticky, alarm_state}) |
+                 ({16{read_select[SEL_EVENT]}}   & {9'b0, alarm_event}) |
+                 ({16{read_select[SEL_ENABLE]}}  & {9'b0, irq_enable}) |
+                 ({16{read_select[SEL_PARITY]}}  & parity_count) |
+                 ({16{read_select[SEL_CRC]}}     & crc_count) |
+                 ({16{read_select[SEL_POINTER]}} & pointer_count) |
+                 ({16{read_select[SEL_PATH]}}    & {7'b0, path_los, 1'b0, path_ais, 1'b0, path_lop}) |
+                 ({16{read_select[SEL_TRIB]}}    & {12'b0, trib_status});
   end
 
   // ====================================================================

@@ -18,7 +18,9 @@ module spi_if (
   input  logic        host_ack,
   input  logic [15:0] host_rdata,
   output logic        host_read_done,
-  output logic [14:0] host_read_done_addr
+  output logic [14:0] host_read_done_addr,
+  output logic        host_addr_load,
+  output logic [14:0] host_addr_next
 );
 
   localparam logic [5:0] COMMAND_LAST = 6'd15;
@@ -204,7 +206,12 @@ module spi_if (
   );
 
   // The hold registers are stable while the synchronized request is high,
-  // and the read data hold is stable while the acknowledge is high.
+  // and the read data hold is stable while the acknowledge is high. The
+  // load of host_addr and its value leave the bridge, so that the register
+  // unit loads its decoded read select at the same edge.
+  assign host_addr_load = ~host_ack & req_core & ~ack_core & ~host_req;
+  assign host_addr_next = hold_addr;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_req   <= 1'b0;
@@ -218,7 +225,7 @@ module spi_if (
         host_req   <= 1'b0;
         ack_core   <= 1'b1;
         rdata_hold <= host_rdata;
-      end else if (req_core & ~ack_core & ~host_req) begin
+      end else if (host_addr_load) begin
         host_req   <= 1'b1;
         host_we    <= hold_we;
         host_addr  <= hold_addr;
