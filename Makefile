@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-route-layers check-spares shift-power report-endpoints views signoff clean
+.PHONY: all lint bench function ci ci-checks check-route-layers check-spares check-spare-access shift-power report-endpoints views signoff clean
 
 all: bench
 
@@ -40,44 +40,32 @@ include flow/flow.mk
 include flow/dft.mk
 include flow/backend.mk
 include flow/eco.mk
-include flow/eco_clear.mk
+include flow/eco_rehearsal.mk
 
 # ======================================================================
 # Continuous integration and sign-off
 # ======================================================================
 
 # Cores of the 15-core CI machine for each part of ci-checks
-CI_FLOW_CORES          ?= 2
-CI_FUNCTION_JOBS       ?= 2
-CI_MUTANT_JOBS         ?= 11
-CI_COMPARE_JOBS        ?= 2
-CI_CLEAR_BENCH_JOBS    ?= 1
-CI_CLEAR_COVERAGE_JOBS ?= 2
-CI_OUT                 ?= build/signoff
+CI_FLOW_CORES     ?= 2
+CI_FUNCTION_JOBS  ?= 2
+CI_MUTANT_JOBS    ?= 11
+CI_COMPARE_JOBS   ?= 2
+CI_OUT            ?= build/signoff
 
 # Function checks beside the flow through placement with its floorplan and
 # constraint checks. The mutants run in a sign-off run of their own, since
-# one run builds its benches one after another, and so do the bench and
-# the coverage of the alarm-clear level on its patched copy. Every part runs
-# to its end, and any failure fails the target.
+# one run builds its benches one after another. Every part runs to its
+# end, and any failure fails the target.
 ci-checks:
 	@mkdir -p $(CI_OUT)
-	@failed=; clear_bench_job=; clear_coverage_job=; \
+	@failed=; \
 	$(SIGNOFF) --only lock,design,bench,coverage -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/ci-function \
 	  > $(CI_OUT)/ci-function.log 2>&1 & function_job=$$!; \
 	$(SIGNOFF) --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_OUT)/ci-mutants \
 	  > $(CI_OUT)/ci-mutants.log 2>&1 & mutant_job=$$!; \
 	$(MAKE) compare-1.0 COMPARE_JOBS=$(CI_COMPARE_JOBS) > $(CI_OUT)/ci-compare.log 2>&1 & compare_job=$$!; \
-	if $(MAKE) --no-print-directory eco-clear-src > $(CI_OUT)/ci-clear-source.log 2>&1; then \
-	  signoff run $(CLEAR_CONFIG) --only lock,design,bench -j $(CI_CLEAR_BENCH_JOBS) --out $(CI_OUT)/ci-clear-bench \
-	    > $(CI_OUT)/ci-clear-bench.log 2>&1 & clear_bench_job=$$!; \
-	  signoff run $(CLEAR_CONFIG) --only coverage -j $(CI_CLEAR_COVERAGE_JOBS) --out $(CI_OUT)/ci-clear-coverage \
-	    > $(CI_OUT)/ci-clear-coverage.log 2>&1 & clear_coverage_job=$$!; \
-	else \
-	  failed="$$failed clear-source"; \
-	  cat $(CI_OUT)/ci-clear-source.log; \
-	fi; \
-	trap 'kill $$function_job $$mutant_job $$compare_job $$clear_bench_job $$clear_coverage_job 2>/dev/null' INT TERM; \
+	trap 'kill $$function_job $$mutant_job $$compare_job 2>/dev/null' INT TERM; \
 	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
 	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
 	    $(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed check-floorplan"; \
@@ -95,12 +83,6 @@ ci-checks:
 	cat $(CI_OUT)/ci-mutants.log; \
 	wait $$compare_job || failed="$$failed compare"; \
 	tail -n 12 $(CI_OUT)/ci-compare.log; \
-	if [ -n "$$clear_bench_job" ]; then \
-	  wait $$clear_bench_job || failed="$$failed clear-bench"; \
-	  cat $(CI_OUT)/ci-clear-bench.log; \
-	  wait $$clear_coverage_job || failed="$$failed clear-coverage"; \
-	  cat $(CI_OUT)/ci-clear-coverage.log; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "ci-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "ci-checks: PASS"
 
@@ -109,12 +91,15 @@ ci-checks:
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
-# Spares left unused for the next metal-only change, on any routed level
-# such as SPARES_DB=build/eco_clear/clear.odb
+# Spares left for the next metal-only change: their reach, share and
+# places, then the free access to every unused output and the tie nets
 SPARES_DB ?= build/mayfly_tsi/$(GDS_SOURCE).odb
 
 check-spares: $(SPARES_DB)
 	CHECK_DB=$< openroad -no_init -exit -threads 1 scripts/check_spares.tcl
+
+check-spare-access: $(SPARES_DB)
+	openroad -no_init -exit -threads 1 -python scripts/check_spare_access.py $<
 
 # Ten worst setup and hold endpoints by class, and the port slacks, for
 # each mode and corner of the repaired layout, each in a session of its own
@@ -132,7 +117,7 @@ $(ENDPOINT_DIR)/reports/endpoints_%.rpt: $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).odb $
 	grep -E '^(setup|hold|ports|  )' $@.log > $@
 
 # A routed level's simulation netlist, database and typical parasitics,
-# for example SHIFT_POWER_DIR=build/eco_clear SHIFT_POWER_STAGE=clear
+# for example SHIFT_POWER_DIR=build/eco_rehearsal SHIFT_POWER_STAGE=rehearsal
 SHIFT_POWER_DIR     ?= $(FLOW_BUILD_DIR)
 SHIFT_POWER_STAGE   ?= eco
 SHIFT_POWER_OUT     ?= $(SHIFT_POWER_DIR)/shift_power
@@ -161,39 +146,35 @@ shift-power: $(SHIFT_POWER_BASE)_sim.v $(SHIFT_POWER_BASE).odb $(SHIFT_POWER_BAS
 # Hand-off views come from the post-ECO layout (flow/handoff.mk)
 views: handoff
 
-# Release 1.2 from a clean checkout: release 1.1's layout, its recorded
-# sums, the alarm-clear change on its spares, then the project's checks
-# and the whole sign-off of both levels, each followed by the release
-# bars while nothing is pending, and the hand-off views of the changed
-# chip. The two levels' sign-off runs side by side with the checks. A
-# failing check does not stop the ones after it, and fails the target.
+# The release from a clean checkout: the layout, its sums, the ECO
+# rehearsal on it, the project's checks, the gate-level simulations on the
+# final netlist, then the whole sign-off, followed by the release bars
+# while nothing is pending, and the hand-off views. The sign-off runs
+# beside the rehearsal and the checks. A failing step does not stop the
+# ones after it, and fails the target.
 SIGNOFF_JOBS ?= 6
+FINAL_SIM     = build/mayfly_tsi/$(GDS_SOURCE)_sim.v
 
 signoff:
 	$(MAKE) gds
-	$(MAKE) eco-clear eco-clear-src
+	$(MAKE) base-sums
 	mkdir -p build/signoff
 	status=0; \
 	release=$$(grep -qv '^ *$$' signoff/pending 2>/dev/null || echo yes); \
-	level() { \
-	  signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$$1.log 2>&1 && \
-	  { [ -z "$$release" ] || signoff run signoff/$$1.toml -j $(SIGNOFF_JOBS) --release \
-	      --out build/signoff/$$1_release > build/signoff/$$1_release.log 2>&1; }; \
-	}; \
-	level mayfly_tsi & base_level=$$!; \
-	level mayfly_tsi_clear & clear_level=$$!; \
-	$(MAKE) -k check-floorplan check-clear check-spares SPARES_DB=build/eco_clear/clear.odb || status=1; \
-	$(MAKE) -k clear-sims || status=1; \
-	$(MAKE) -k clear-endpoints || status=1; \
-	$(MAKE) shift-power SHIFT_POWER_DIR=build/eco_clear SHIFT_POWER_STAGE=clear GATESIM_DIR=build/eco_clear/gatesim || status=1; \
+	{ $(SIGNOFF) -j $(SIGNOFF_JOBS) --record > build/signoff/mayfly_tsi.log 2>&1 && \
+	  { [ -z "$$release" ] || $(SIGNOFF) -j $(SIGNOFF_JOBS) --release \
+	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } & level_job=$$!; \
+	$(MAKE) eco-rehearsal || status=1; \
+	$(MAKE) -k check-floorplan check-backend check-route-layers check-spares check-spare-access || status=1; \
+	$(MAKE) -k scan-sim reset-sim mbist-sim SCAN_NETLIST=$(FINAL_SIM) RESET_NETLIST=$(FINAL_SIM) \
+	  MBIST_NETLIST=$(FINAL_SIM) || status=1; \
+	$(MAKE) -j 3 report-endpoints || status=1; \
+	$(MAKE) shift-power || status=1; \
 	$(MAKE) compare-1.0 || status=1; \
-	$(MAKE) eco-clear-compare || status=1; \
-	$(MAKE) eco-clear-image || status=1; \
-	wait $$base_level || status=1; \
-	wait $$clear_level || status=1; \
+	$(MAKE) layout-image || status=1; \
+	wait $$level_job || status=1; \
 	tail -n 12 build/signoff/mayfly_tsi*.log; \
-	$(MAKE) handoff HANDOFF_SRC=build/eco_clear HANDOFF_STAGE=clear HANDOFF_CHAINS=build/mayfly_tsi/scan_chains.txt \
-	  GATESIM_DIR=build/eco_clear/gatesim || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 ci:

@@ -6,9 +6,10 @@ MAYFLY-TSI Design Review
 ===========
 
 The plan was reviewed against the requirements before design work began,
-and a second time later. Each finding below has its failing case, its
-severity, the fix or the reason for none, the test or run that covers it
-and that test's result. A row stays open until its test exists and passes.
+and again before each release that changed it. Each finding below has its
+failing case, its severity, the fix or the reason for none, the test or
+run that covers it and that test's result. A row stays open until its test
+exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,65 @@ and that test's result. A row stays open until its test exists and passes.
        median of 6.27 ms; ``.ci/run`` in a fresh clone passed in 20.7
        minutes beside an 8-job sign-off run, every check of release 1.1's
        CI kept. CI's own time on the landing is still to be read
+   * - R13-1
+     - The clock-span target read release 1.0's 0.246 ns as a span. It is
+       the largest distance from the mean: the registers span 0.472 ns
+       (1.0) and 0.482 ns (1.1) at slow, the ungated ones alone 0.398 ns,
+       so a tree change above the gates could not reach 0.30 ns, while
+       the clock check, which limits the distance from the mean, would
+       have passed up to 0.60 ns.
+     - serious
+     - The clock tree stays as in release 1.1, the baselines are given as
+       span and as distance from the mean, and no clock target is added.
+     - ``scripts/check_clocks.tcl`` and sign-off's ``clocks`` with their
+       existing limits on the release database
+     - open until the release run
+   * - R13-2
+     - Blockages made when the spares are placed go stale: the spares are
+       PLACED, and the clock-tree stage legalizes and mirrors cells, so a
+       spare can move or flip under its blockage, leaving its output open
+       to the base router and a buffer placed under the stale blockage
+       without pin access.
+     - serious
+     - The spares are FIRM once legalized, and the Metal2 and Via1
+       blockages are made from their final places, each output's pin box
+       widened by one Metal2 spacing.
+     - the project's spare-access check on the final database, which
+       must fail on release 1.1's database; the ECO rehearsal
+     - open until the release run
+   * - R13-3
+     - A two-cycle host read would move the read's sample cycle: a counter
+       or alarm value would differ from release 1.0's in that cycle, a
+       counter clear would subtract it, and an event raised between
+       capture and arming would be reported twice.
+     - serious
+     - The sample cycle stays. The read multiplexer takes a one-hot select
+       decoded from the bridge's held address and registered at the edge
+       that loads ``host_addr``, under the same synchronized request.
+     - ``make compare-1.0`` on every bench run; assertion
+       ``a_read_select`` in every bench run; the endpoint report of the
+       release layout
+     - lockstep comparison with release 1.0 passes on 9 of 9 runs, and
+       every bench run passes with ``a_read_select``, which fails in the
+       run ``spi`` on a scratch copy whose select is not loaded for
+       connection accesses; the endpoint report is open until the release
+       run
+   * - R13-4
+     - The reach to spares was measured with every spare unused. A group
+       holds two cells of each kind, and in release 1.2 taking the other
+       NAND2 of ``spare_07_07`` would have left a cell 150.7 um from an
+       unused NAND2.
+     - serious
+     - On the base, every cell must lie within 150 um of the farther of
+       the two cells of each kind in some group.
+     - ``make check-spares`` on the release database
+     - open until the release run
+   * - R13-5
+     - The ECO rehearsal ran only if it fitted the release run's time,
+       although its steps took about five minutes in run V14, and a check
+       that does not run counts as failed.
+     - serious
+     - The rehearsal runs in every release build after the base sums are
+       written and against them, and fails the release if it fails.
+     - the release run's record
+     - open until the release run

@@ -12,18 +12,24 @@ IHP SG13G2 die of 2,192 um square with 64 pads, a 116.64 MHz core clock,
 an SPI host port and 14 SRAM macros. The pad order, pad cells and bond pad
 centres are given in the pinout, section 1.
 
-This document describes release 1.2, which is release 1.1's layout with
-one metal-only change: ``ALARM_EVENT`` bits 0 to 3 are set when their
-alarm clears as well as when it is raised (section 7.1). Release 1.1's
-ports behave exactly as those of release 1.0 as handed off, cycle by
-cycle, with the loss-of-multiframe alarm held until it is read:
+This document describes release 1.3, a build on new base layers whose
+RTL carries the alarm-clear change of release 1.2. For software, release
+1.3 behaves as release 1.2. The registers and their reset values are the
+same, a register read is sampled in the same core cycle and answered with
+the same timing (section 5.3), and ``ALARM_EVENT`` bits 0 to 3 are set
+when their alarm clears as well as when it is raised (section 7.1).
+
+Release 1.1's ports behave exactly as those of release 1.0 as handed off,
+cycle by cycle, with the loss-of-multiframe alarm held until it is read:
 ``ALARM`` bit 4 and the pin ``alarm_lomf`` are set while any tributary in
 use is in LOMF and stay set until the host reads ``ALARM``. Release 1.1
 clocks its rarely loaded registers through clock gates, which lowers the
 workload power (section 10) and changes nothing that a board or a tester
 sees, apart from the capture behaviour given in section 9.2. Release 1.2
-changes nothing at the pins but ``irq_n``, which now also falls on the
-clear of an enabled alarm.
+made the alarm-clear change on release 1.1's layout with spare cells and
+metal alone, and changed nothing at the pins but ``irq_n``, which also
+falls on the clear of an enabled alarm. Release 1.3 has the same pins,
+pinout, clocks and timing budgets as release 1.2.
 
 2. Supplies
 ===========
@@ -467,7 +473,7 @@ is read.
 7.1 Alarm events
 ----------------
 
-In release 1.2 software learns of both edges of an alarm from
+From release 1.2 on, software learns of both edges of an alarm from
 ``ALARM_EVENT`` and ``irq_n``, without polling ``ALARM``. A protection
 switch can revert, and an alarm lamp go out, on the clear event. The
 register's bits are given in the table below.
@@ -478,7 +484,7 @@ register's bits are given in the table below.
    * - Bit
      - Alarm
      - Release 1.1 sets it on
-     - Release 1.2 sets it on
+     - Releases 1.2 and 1.3 set it on
    * - 0
      - LOS
      - raise
@@ -752,7 +758,8 @@ figures of the final layout are given in the table below.
 
 These are sign-off's figures for the final layout of release 1.1, run
 V11. Release 1.2's layout, with the alarm-clear change on spare cells,
-gives 30.63 mW in run V14. Between
+gives 30.63 mW in run V14. Release 1.3's figures are taken in its release
+run, against the same limit of 36.4 mW. Between
 loads, a gated flop and the leaf buffers under its gate are not clocked,
 which is where the saving over release 1.0 comes from. In scan shift
 every gate is open and every flop is clocked on each shift cycle.
@@ -801,11 +808,11 @@ included.
 ==================
 
 Every view is written from the database of the final layout, and none
-is kept in the repository. ``make signoff`` writes the views of release
-1.2 below into ``build/eco_clear/views`` from the ECO's database, runs the
-scan shift and MBIST simulations on the netlist of that database, and
-lists every file with its SHA-256 sum in ``SHA256SUMS``. ``make handoff``
-alone writes release 1.1's into ``build/mayfly_tsi/views``.
+is kept in the repository. ``make signoff`` writes the views below into
+``build/mayfly_tsi/views``, runs the scan shift and MBIST simulations on
+the netlist of the final database, and lists every file with its SHA-256
+sum in ``SHA256SUMS``. ``make handoff`` alone does the same from a layout
+that is already built.
 
 .. list-table::
    :header-rows: 1
@@ -848,14 +855,15 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
+Release 1.3 has not had its release run, so it is not signed off. Its
+RTL passes every bench run and the lockstep comparison with release 1.0,
+whose reference carries both alarm changes. The slack, scan and IR
+figures of this document come from run V11, on release 1.1's layout, and
+the scan-shift power from run V14, on release 1.2's layout, where the
+worst setup slack is +0.162 ns against +0.188 ns. They stand until the
+release run of release 1.3 replaces them.
+
 Release 1.2 was built by run V14, one ``make signoff`` of commit 98783c2
 from a clean checkout, which rebuilt release 1.1's layout, matched its
-recorded sums, made the change and signed off both levels, each with
-SIGNOFF PASS and the release bars. Its ECO changed no pad or port net;
-besides the edited nets it rerouted pieces of six nets that lay over the
-spare pins it connects, one clock-tree leaf net among them, all whole,
-extracted and timed in that sign-off. The slack, scan and IR figures of
-this document come from run V11, on release 1.1's layout, which run V14
-rebuilt with the same figures; on release 1.2's layout the worst setup
-slack is +0.162 ns against +0.188 ns. The alarm-event behaviour and the
-scan-shift power are release 1.2's, from run V14.
+recorded sums, made the change on spare cells and signed off both levels,
+each with SIGNOFF PASS and the release bars.

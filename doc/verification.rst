@@ -160,17 +160,22 @@ The runs and what each covers are given in the table below.
        reads clear nothing; an event during a read is kept;
        ``ALARM_EVENT`` write-one-to-clear and ``irq_n``; ``PATH_STATUS``
        with AIS on STS-1 1 and LOP on STS-1 0 after eight changing values,
-       and clear after their NDFs; no register changed by an SPI reset and
-       the first transfer after it served
+       and clear after their NDFs; the clear events of AIS and LOP, with
+       ``irq_n`` following ``IRQ_ENABLE``; no register changed by an SPI
+       reset and the first transfer after it served
      - DR-6, DR-7, read-complete strobe of DR-11, path LOP
    * - ``idle_bist``
      - no connections, then 64 connections, MBIST by ``bist_start``,
-       connections again, MBIST by ``CONTROL.bist_run``
+       connections again, MBIST by ``CONTROL.bist_run``; then ten runs,
+       each after a reset, in which ``bist_start`` rises 0 to 9 core
+       cycles after edge 16 of a connection-memory read
      - idle code on every output until connections are written, after
        reset and after each MBIST; MBIST by pin done 66,565 core cycles
        after the synchronized start; ``bist_done``, ``bist_fail``,
-       ``STATUS``, ``BIST_STATUS``, registers kept by MBIST
-     - DR-8, MBIST
+       ``STATUS``, ``BIST_STATUS``, registers kept by MBIST; every read
+       of the sweep returns the entry or ``16'hFFFF``, the first is
+       refused and the last served, and ``STATUS`` shows MBIST running
+     - DR-8, MBIST, host access against an MBIST start
    * - ``drift``
      - VT1.5 with SF, counting payload on every channel, 120 outputs whose
        read falls from 10 to 130 bytes before their source's page flip; a
@@ -203,6 +208,23 @@ The runs and what each covers are given in the table below.
        registers clear nothing; a read captured as 0 keeps a later LOMF;
        a read served as ``16'hFFFF`` during MBIST clears nothing
      - held loss-of-multiframe alarm, clear on read
+   * - ``alarm_clear``
+     - TU-12 with plain E1 framing, no CRC-4 or CAS; the line clock held
+       for 200 core cycles, then five times for 1,400 cycles ahead of a C1
+       byte; AIS on tributaries 16 to 22 and LOP on tributary 23 of group
+       2, ended by NDFs in one superframe; LOF of the start cleared by
+       framing; reads at a 50 MHz SPI clock at the end
+     - a cycle model of ``ALARM_EVENT``, ``IRQ_ENABLE`` and ``irq_n`` from
+       the specification, compared with ``irq_n`` in every core cycle and
+       with every read of ``ALARM_EVENT`` and ``ALARM``; no LOS after 200
+       cycles, LOS raised 257 to 280 cycles after the last line clock edge
+       of a long hold; clearing writes one cycle before, in and one cycle
+       after both the raise and the clear of LOS; each bit raised and
+       cleared with its ``IRQ_ENABLE`` bit on and off; ``TRIB_STATUS`` of
+       group 2 read 16 times over during AIS and 8 times during AIS and
+       LOP
+     - alarm clear events, loss of signal from missing bytes, AIS and LOP
+       in group 2
 
 The first seven runs take 42.7 ms of simulated time, against 37.3 ms
 before the pointer, alarm and page-rule checks were added. Their wall
@@ -212,131 +234,143 @@ time, which sign-off reports as ``rtl_simulation_s`` against a limit of
 ``lomf_sticky`` the eight runs took 60 s in the main line's first bench
 check of them, on 8 jobs. With the clock gates of release 1.1 the same
 runs took 83 to 121 s in all on a loaded machine, since every gated clock
-is a clock of its own for Verilator.
+is a clock of its own for Verilator. The nine runs of release 1.3 take
+54.3 ms of simulated time, and 106 s of wall time in sign-off's ``bench``
+on 2 jobs at a load average of 9 to 13. The run ``alarm_clear`` is
+631,200 core cycles (5.41 ms), against a median of 6.27 ms for the other
+eight.
 
-Beside the bench, ``make compare-1.0`` runs release 1.0's RTL with the
-alarm change in lockstep with the design on every run of the bench and
-compares every output port at both edges of the three clocks (run K01).
-It sees a change of behaviour that the bench's own checks miss, such as a
-loss of signal that is no longer raised, and it is only as broad as the
-bench's stimulus.
+Beside the bench, ``make compare-1.0`` runs release 1.0's RTL in lockstep
+with the design on every run of the bench and compares every output port
+at both edges of the three clocks (run K01). Its reference carries both
+alarm changes, the held LOMF bit of release 1.0's ECO and the clear
+events of release 1.2. It sees a change of behaviour that the bench's own
+checks miss, such as a loss of signal that is no longer raised, and it is
+only as broad as the bench's stimulus.
 
 5. Mutants and coverage
 =======================
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On
-release 1.0's RTL the runs caught 26 of the 30 and 19 of the 20, with
-99.7% of lines and branches covered. On the gated RTL of release 1.1
-(commit 4b32b6e, 46 minutes on 4 jobs, and again in run V11's sign-off)
-they catch 26 of the 30 and 16 of the 20, with 3 and 2 more proved
-equivalent. Lines are covered to 99.72%
-(1,774 of 1,779) and branches to 99.48% (764 of 768). The branches left
-are the first-failure capture of MBIST, which needs a faulty macro, a
-connection-memory host access refused because MBIST started in the same
-cycle, and the two arms of the pointer count that saturate through its
-pending events, which no run reaches. The control-logic share and the
-branch coverage are below release 1.0's, and the bench is locked for
-this release, so neither can be raised by a test here. The table below
-gives the surviving mutants of release 1.1 and why no run catches them.
+Sign-off draws 30 mutants over all modules and 20 in control logic. Its
+bars are 26 of the 30 and 14 of the 20 caught, and 90% of lines and of
+branches covered. The figures of each release are given in the table
+below. Release 1.3's come from sign-off's ``coverage`` and ``mutants`` on
+the main line (``--only coverage -j 2``, 11 minutes, and ``--only mutants
+-j 4``, 48 minutes), release 1.2's from the level ``mayfly_tsi_clear`` of
+patched RTL and bench in run V14, equal to run V12's, and release 1.1's
+from commit 4b32b6e and run V11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Mutants caught, all modules
+     - Mutants caught, control logic
+     - Lines
+     - Branches
+   * - 1.0
+     - 26 of 30
+     - 19 of 20
+     - 99.7%
+     - 99.74%
+   * - 1.1
+     - 26 of 30
+     - 16 of 20
+     - 99.72% (1,774 of 1,779)
+     - 99.48% (764 of 768)
+   * - 1.2, patched level
+     - 26 of 30
+     - 19 of 20
+     - 99.83%
+     - 99.61%
+   * - 1.3
+     - 26 of 30
+     - 20 of 20
+     - 99.83% (1,794 of 1,797)
+     - 99.61% (766 of 769)
+
+Release 1.3 is at release 1.2's figures or above them. In its draw three
+mutants over all modules and two in control logic were replaced after a
+proof that they change no output. The four survivors are given in the
+table below with the reason that no run catches them. Release 1.2's
+patched level left the same four and, in control logic, the SPI host
+request retriggered while pending, which reloads hold registers that do
+not change until the handshake is idle. That mutant is not in release
+1.3's draw.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason
-   * - test enable of a ``tsi_ctl`` page-map gate stuck at 0, and
-       ``scan_en`` stuck at 0 at its pad
-     - Both show only in scan shift, which no bench run enters. Scan shift
-       is checked by the gate-level shift simulation of every chain.
+   * - test enable of a clock gate stuck at 0 (``tsi_ctl`` page-map gate
+       of tributary 40), and ``scan_en`` stuck at 0 at its pad
+     - Both show only in scan shift, which no bench run enters and in
+       which the RTL's chain outputs are tied low. Scan shift is checked by
+       the gate-level shift simulation of every chain.
    * - first stage of the SPI reset synchronizer stuck at 1
      - The SPI reset ends one core cycle earlier. The specification leaves
        a transfer within 250 ns of the reset free to be served or ignored.
    * - request synchronizer of the SPI bridge never reset
      - The request level is reset together with the core and is low for
        the whole reset, so the first stage holds 0 before the reset ends.
-   * - load condition of one tributary's LOP and AIS in group 2 stuck at
-       1, and ``vt_valid`` stuck at 0 in it
-     - Each tributary of group 2 (16 to 23) then takes the status of any
-       tributary of the group that reports, or none. The bench raises AIS
-       and LOP on tributaries 14, 37, 38, 55, 62 and 83 only, so the
-       statuses of group 2 stay equal. A run with AIS on one tributary of
-       the group would catch both, and is a gap of the locked bench.
-   * - SPI host request retriggered while pending
-     - It reloads the hold registers, which do not change until the
-       handshake is idle, so the request is the same.
-   * - synchronized acknowledge stuck at 1 in the SPI read capture
-     - In every read of the bench the core's acknowledge is back through
-       its synchronizer before the capture window opens, so the capture
-       takes the same data. This was reasoned and not shown by a run.
 
-5.1 Release 1.2
----------------
+None of the four can be caught by a run that keeps to the specification,
+so no run was added for them. Three lines and three branches are not
+covered. The first-failure capture of MBIST (``error & ~fail_seen`` in
+``mbist``, three lines and one branch) needs a faulty macro, which no pin
+can cause and the bench may not force inside the design. The saturating
+arms of ``pointer_count`` and ``pointer_left`` in ``regs`` need 65,535
+pointer events, about 340 ms of simulated time at the most events the
+specification allows, against 54 ms for all nine runs. These are the
+branches that release 1.2's patched level left, and branch coverage stays
+below release 1.0's 99.74%.
 
-Release 1.2 sets ``ALARM_EVENT`` bits 0 to 3 on the clear of an alarm as
-well as on its raise. Its bench is the patch ``eco/alarm_clear.patch``
-over this bench, which adds the run ``alarm_clear`` and lets the run
-``spi`` expect the clear events of AIS and LOP. The run holds the line
-clock to raise LOS from missing bytes (200 cycles raise nothing, 1,400
-cycles raise it 257 to 280 cycles after the last edge), raises AIS on
-tributaries 16 to 22 and LOP on tributary 23 of group 2, and raises and
-clears LOF through a reframe. A cycle model of ``ALARM_EVENT``,
-``IRQ_ENABLE`` and ``irq_n`` built from the specification is compared
-with ``irq_n`` in every core cycle and with every read. Clearing writes
-land one cycle before, in and one cycle after both the raise and the
-clear of LOS, and every bit is raised and cleared with its ``IRQ_ENABLE``
-bit on and off. The run is 631,200 core cycles (5.41 ms), against a
-median of 6.27 ms for the eight runs before it.
-
-On release 1.1's RTL with the patched bench (sign-off's ``bench`` on the
-patched level with release 1.1's ``rtl/regs.sv`` in the copy) the run
-fails at the clear of LOS after power-on, and ``spi`` fails too:
+The run ``alarm_clear`` catches four mutants of release 1.3's control
+draw: the load condition and ``vt_valid`` of the AIS flip-flops of group
+2, the SPI capture's synchronized acknowledge stuck at 1 and the lane
+decode of ``sts_ptr``. The first three survive release 1.1's bench, which
+has no run that raises AIS in group 2 or reads at 50 MHz. The run was also
+seen to fail without the change. In sign-off's ``bench`` on release 1.2's
+patched level with release 1.1's ``rtl/regs.sv`` in place of the changed
+one, ``alarm_clear`` fails at the clear of LOS after power-on, and ``spi``
+fails too:
 
 .. code-block:: text
 
    fail run/test=spi: BENCH FAIL, after: [1547271000] ERROR ALARM_EVENT.AIS not set by the end of AIS (0002)
    fail run/test=alarm_clear: BENCH FAIL, after: [250498000] ERROR irq_n 1 in cycle 29216, with ALARM_EVENT 01 and IRQ_ENABLE 7f in cycle 29215
 
-The two levels' mutants and coverage are given in the table below, from
-sign-off's ``mutants`` and ``coverage`` in the release run V14, equal
-to run V12's, with 30 mutants over all modules and 20 in control logic.
+The sweep of ``bist_start`` at the end of ``idle_bist`` fails at offset 1
+on a scratch change that returns 0 on the refused connection read, and
+makes the run 7% longer (5.80 ms).
 
-.. list-table::
-   :header-rows: 1
+5.1 Read select
+---------------
 
-   * - Level
-     - Mutants caught, all modules
-     - Mutants caught, control logic
-     - Lines
-     - Branches
-   * - ``mayfly_tsi`` (release 1.1's RTL and bench)
-     - 26 of 30
-     - 16 of 20
-     - 99.72%
-     - 99.48%
-   * - ``mayfly_tsi_clear`` (patched RTL and bench)
-     - 26 of 30
-     - 19 of 20
-     - 99.83%
-     - 99.61%
+The host read takes a one-hot select registered with ``host_addr``
+(specification, section 8.4). The assertion ``a_read_select`` in ``regs``
+requires ``read_select``, ``read_trib_row`` and ``read_trib_column`` to
+equal the decode of ``host_addr`` at every core edge out of reset. The
+bench is built with assertions, so it is checked in every run of the
+bench and of the lockstep comparison, but not in the mutants, which
+sign-off reads without assertions. Every host access loads the select.
+The runs that exercise it most are ``tu12`` and ``drift``, which read
+``TRIB_STATUS`` of all 84 tributaries, ``alarm_clear``, which reads group 2
+25 times over and reads at 50 MHz, and every run that writes a
+connection map, since an access to the ``CONNECTION`` window loads
+``host_addr`` without using the select. On a scratch copy of ``regs``
+whose select was not loaded for ``CONNECTION`` accesses, the run ``spi``
+stopped at the assertion:
 
-The patched bench also ends the run ``idle_bist`` with a sweep of the
-``bist_start`` pin across a connection-memory read, at ten offsets from
-the read's sixteenth SPI edge, each after a reset. Every read must return
-the entry or ``16'hFFFF``, the first offset must be refused and the last
-served, and ``STATUS`` must show MBIST running; a scratch change that
-returns 0 on the refused read fails it at offset 1. The sweep makes
-``idle_bist`` 7% longer (5.80 ms). The new run catches the two group-2
-mutants, the SPI capture's acknowledge stuck at 1 and one ``sts_ptr``
-mutant that survive on release 1.1. The survivors of the patched level are the gate's test
-enable and ``scan_en`` stuck at 0, the SPI reset synchronizer's first
-stage stuck at 1, the request synchronizer never reset and the host
-request retriggered while pending, for the reasons in the table above.
-Three of release 1.1's four branches are left on the patched level:
-the first-failure capture of MBIST, which needs a faulty macro that no
-pin can cause and the bench may not force inside the design, and the two
-saturating arms of the pointer count, which need 65,535 pointer events,
-about 340 ms of simulated time at the most events the specification
-allows. Branch coverage is therefore 99.61%, below release 1.0's 99.74%.
+.. code-block:: text
+
+   [44881000] %Error: regs.sv:419: Assertion failed in mayfly_tb.dut.u_core.u_regs.a_read_select: 'assert' failed.
+
+That the read keeps its sample cycle is shown by ``make compare-1.0``,
+whose reference samples every register read from a decode of
+``host_addr``. On release 1.3's RTL all nine runs pass it, every output
+port equal to the reference's at both edges of the three clocks.
 
 6. Not checked
 ==============
@@ -346,15 +380,15 @@ the right alignment is among the first four offered; the reframe time at a
 random phase (44 frames) is not measured. A forced LOF is tested with SF
 only. The AU-4 is tested with justifications, a repeated NDF and an NDF out
 of range, but not with AIS, LOP, an NDF to a new value or a new pointer.
-AIS and LOP of a tributary are tested in VT1.5 mode only. After a new
+AIS and LOP of a tributary are tested in VT1.5 mode, and in TU-12 mode
+on group 2 alone (``alarm_clear``). After a new
 pointer on a path, ``POINTER_COUNT`` is checked as a lower bound, because
 words read at the old offsets may pass as tributary NDFs.
 
-ABCD values that change in traffic, loss of signal from missing bytes
-(the 256-cycle rule, exercised by release 1.2's run ``alarm_clear``
-only), a host access to the connection memory in the cycle in which
-MBIST starts (exercised by release 1.2's bench only), a failing MBIST and
-the scan shift are not exercised. Test mode is applied only while ``rst_n`` is low. The page rule
+ABCD values that change in traffic, a failing MBIST and the scan shift
+are not exercised. Loss of signal from missing bytes (the 256-cycle rule)
+is exercised by the run ``alarm_clear`` alone, in TU-12 mode. Test mode is
+applied only while ``rst_n`` is low. The page rule
 is checked in ``drift`` and ``workload`` only, and not on sources whose
 pointers move. The duration of MBIST started by ``CONTROL.bist_run`` is
 not measured.

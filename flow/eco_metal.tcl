@@ -267,30 +267,28 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $listing
 
-# The base keeps a blockage on Metal2 and Via1 over each spare's output
-# (flow/route_global.tcl), so that no base net lies over it. The
+# The base keeps a Metal2 blockage over the shapes of every spare's output
+# (flow/route_global.tcl), so that no base net comes near it. The
 # blockages over the new pins are lifted here, before the edited nets are
 # routed; those over the spares left unused stay for a later change.
-set lift_margin [[[[ord::get_db] getTech] findLayer Metal2] getSpacing]
 set lifted 0
 set unblocked {}
 foreach iterm $new_pins {
-  set box [$iterm getBBox]
-  set x0 [expr {[$box xMin] - $lift_margin}]
-  set y0 [expr {[$box yMin] - $lift_margin}]
-  set x1 [expr {[$box xMax] + $lift_margin}]
-  set y1 [expr {[$box yMax] + $lift_margin}]
   set found 0
   foreach obstruction [$block getObstructions] {
-    set layer [[$obstruction getBBox] getTechLayer]
-    set obox  [$obstruction getBBox]
-    if { [$layer getName] ni {Metal2 Via1} } {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] ne "Metal2" } {
       continue
     }
-    if { [$obox xMin] < $x1 && $x0 < [$obox xMax] && [$obox yMin] < $y1 && $y0 < [$obox yMax] } {
-      odb::dbObstruction_destroy $obstruction
-      incr lifted
-      incr found
+    foreach shape [$iterm getGeometries] {
+      set pin_box [lindex $shape 1]
+      if { [$box xMin] < [$pin_box xMax] && [$pin_box xMin] < [$box xMax] &&
+           [$box yMin] < [$pin_box yMax] && [$pin_box yMin] < [$box yMax] } {
+        odb::dbObstruction_destroy $obstruction
+        incr lifted
+        incr found
+        break
+      }
     }
   }
   if { $found == 0 } {
@@ -298,6 +296,11 @@ foreach iterm $new_pins {
   }
 }
 puts "Spare output blockages lifted: $lifted over [llength $new_pins] new pins; new pins without a blockage: [llength $unblocked] [lrange $unblocked 0 11]"
+set listing [open $build_dir/reports/${output}_unblocked.txt w]
+foreach pin $unblocked {
+  puts $listing $pin
+}
+close $listing
 write_guides ${held_prefix}.guide
 write_def ${held_prefix}.def
 set ::env(ECO_HELD_DEF)    ${held_prefix}.def

@@ -9,11 +9,12 @@ listed nets on their global routes (ECO_HELD_GUIDES) in Metal2 to Metal4,
 mends antennas by jumpers alone, and writes the listed nets' wiring to
 ECO_HELD_WIRES, one code a line, for eco_metal.tcl to encode again.
 
-A pin that had no net before the change, such as a spare's output, had
-no access kept for it, and other nets' Metal2 wires may cross it. A net
-whose Metal2 wire or Via1 lies over such a pin (ECO_HELD_PINS, widened by
-one Metal2 spacing) cannot be held: it is released, keeps its wires as a
-routed net that the router may mend, and its wiring is written back too.
+A pin that had no net before the change, such as a spare's output, may
+have other nets' Metal2 over it where the base kept no blockage there. A
+net whose Metal2, a via's pad included, comes within one Metal2 spacing
+of such a pin's shapes (ECO_HELD_PINS) cannot be held: it is released,
+keeps its wires as a routed net that the router may mend, and its wiring
+is written back too.
 Released nets are listed in ECO_HELD_RELEASED; a pad or port net is never
 released, and the session stops instead.
 
@@ -113,7 +114,8 @@ def terminals(net):
 
 wired = {name for name, net in nets.items() if terminals(net) >= 2}
 
-# Pins that joined a net in the change, widened by one Metal2 spacing
+# Shapes of the pins that joined a net in the change, each widened by one
+# Metal2 spacing
 metal2 = block.getDataBase().getTech().findLayer("Metal2")
 if metal2 is None:
     fail("the technology has no Metal2")
@@ -128,9 +130,9 @@ with open(pins_path) as listing:
         iterm = instance.findITerm(pin_name) if instance is not None else None
         if iterm is None:
             fail(f"no pin {instance_name}/{pin_name} in {def_path}")
-        box = iterm.getBBox()
-        new_pins.append((f"{instance_name}/{pin_name}", box.xMin() - margin, box.yMin() - margin,
-                         box.xMax() + margin, box.yMax() + margin))
+        for layer, box in iterm.getGeometries():
+            new_pins.append((f"{instance_name}/{pin_name}", instance_name, box.xMin() - margin,
+                             box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
 
 
 def shapes_of(wire):
@@ -154,18 +156,29 @@ def shapes_of(wire):
     return shapes
 
 
-def over_new_pin(shapes):
+def metal2_boxes(shapes):
+    boxes = []
     for shape in shapes:
         if shape[0] == "via":
-            if shape[8] not in ("Metal1", "Metal2"):
-                continue
-            x0, y0, x1, y1 = shape[4:8]
-        else:
-            if shape[1].getName() != "Metal2":
-                continue
-            x0, y0, x1, y1 = shape[2:6]
-        for pin, px0, py0, px1, py1 in new_pins:
-            if x0 < px1 and px0 < x1 and y0 < py1 and py0 < y1:
+            x, y = shape[2], shape[3]
+            for box in shape[1].getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() == "Metal2":
+                    boxes.append((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+        elif shape[1].getName() == "Metal2":
+            boxes.append(tuple(shape[2:6]))
+    return boxes
+
+
+# A net lies over a new pin when any of its Metal2, a via's pad included,
+# is closer to one of the pin's shapes than one Metal2 spacing. A net of
+# the pin's own cell, such as a spare's tie net, reaches that cell's
+# inputs beside the pin and does not count.
+def over_new_pin(net, shapes):
+    cells = {iterm.getInst().getName() for iterm in net.getITerms()}
+    for x0, y0, x1, y1 in metal2_boxes(shapes):
+        for pin, cell, px0, py0, px1, py1 in new_pins:
+            if cell not in cells and x0 < px1 and px0 < x1 and y0 < py1 and py0 < y1:
                 return pin
     return None
 
@@ -187,7 +200,7 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         shapes = shapes_of(wire)
-        pin = over_new_pin(shapes)
+        pin = over_new_pin(net, shapes)
         if pin is not None:
             if pad_net(net):
                 fail(f"pad or port net {net.getName()} lies over the new pin {pin}")

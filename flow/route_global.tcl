@@ -120,17 +120,36 @@ puts "Second port pins dropped: $dropped"
 
 # A spare's output has no net in the base, so the router has no reason to
 # keep an access to it and may lay another net's Metal2 over it; a later
-# metal change that takes the spare must then reroute that net. A
-# blockage on Metal2 and on Via1 over each spare output, the pin box
-# widened by one Metal2 spacing (the window that the ECO routing's release
-# test measures), keeps the access free. The spares are FIRM since their
-# legalization, so the blockages are made from their final places; a
-# spare found elsewhere stops the stage. An ECO flow lifts the blockages
-# before it routes a change.
+# metal change that takes the spare must then reroute that net. Each shape
+# of every spare output gets a Metal2 blockage, and the router keeps its
+# spacing from it, so no other net's Metal2, a via's pad included, comes
+# within one Metal2 spacing of the pin. The blockage leaves out the area
+# within one Metal2 spacing and a via pad's overhang of the cell's own
+# input pins, which its tie net reaches through Via1. A Via1 blockage was
+# left out, since its cut spacing kept those tie nets from their pins.
+# The spares are FIRM since their legalization, so the blockages are made
+# from their final places; a spare found elsewhere stops the stage. An
+# ECO flow lifts the blockages over the pins that it connects.
+proc subtract_box {box cut} {
+  lassign $box x0 y0 x1 y1
+  lassign $cut cx0 cy0 cx1 cy1
+  if { $cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0 } {
+    return [list $box]
+  }
+  set pieces {}
+  if { $cy0 > $y0 } { lappend pieces [list $x0 $y0 $x1 $cy0] }
+  if { $cy1 < $y1 } { lappend pieces [list $x0 $cy1 $x1 $y1] }
+  set my0 [expr {max($y0, $cy0)}]
+  set my1 [expr {min($y1, $cy1)}]
+  if { $cx0 > $x0 } { lappend pieces [list $x0 $my0 $cx0 $my1] }
+  if { $cx1 < $x1 } { lappend pieces [list $cx1 $my0 $x1 $my1] }
+  return $pieces
+}
+
 set metal2 [[$db getTech] findLayer Metal2]
-set via1   [[$db getTech] findLayer Via1]
-set spare_margin [$metal2 getSpacing]
+set input_clearance [expr {[$metal2 getSpacing] + round(0.10 * $dbu)}]
 set spare_outputs 0
+set spare_pieces  0
 set spare_moved {}
 foreach inst [$block getInsts] {
   if { ![string match spare_* [$inst getName]] } {
@@ -151,17 +170,38 @@ foreach inst [$block getInsts] {
   if { ![regexp {^spare_\d+_\d+_(nand|nor|inv|aoi|mux|flop)\d+$} [$inst getName]] } {
     continue
   }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      foreach shape [$iterm getGeometries] {
+        set box [lindex $shape 1]
+        lappend inputs [list [expr {[$box xMin] - $input_clearance}] [expr {[$box yMin] - $input_clearance}] \
+                             [expr {[$box xMax] + $input_clearance}] [expr {[$box yMax] + $input_clearance}]]
+      }
+    }
+  }
   foreach iterm [$inst getITerms] {
     if { ![$iterm isOutputSignal] } {
       continue
     }
-    set box [$iterm getBBox]
-    set x0 [expr {[$box xMin] - $spare_margin}]
-    set y0 [expr {[$box yMin] - $spare_margin}]
-    set x1 [expr {[$box xMax] + $spare_margin}]
-    set y1 [expr {[$box yMax] + $spare_margin}]
-    odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1
-    odb::dbObstruction_create $block $via1 $x0 $y0 $x1 $y1
+    foreach shape [$iterm getGeometries] {
+      set box [lindex $shape 1]
+      set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      foreach cut $inputs {
+        set kept {}
+        foreach piece $pieces {
+          lappend kept {*}[subtract_box $piece $cut]
+        }
+        set pieces $kept
+      }
+      foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        if { $x1 > $x0 && $y1 > $y0 } {
+          odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1
+          incr spare_pieces
+        }
+      }
+    }
     incr spare_outputs
   }
 }
@@ -171,7 +211,7 @@ if { [llength $spare_moved] } {
 if { $spare_outputs == 0 } {
   error "no spare output found for the blockages"
 }
-puts "Spare output blockages: $spare_outputs outputs, each on Metal2 and Via1, [expr {$spare_margin / double($dbu)}] um beyond the pin"
+puts "Spare output blockages: $spare_outputs outputs, $spare_pieces boxes on Metal2"
 
 # ======================================================================
 # Global route

@@ -497,46 +497,94 @@ if { $stitched == 0 } {
 # Spare cells
 # ======================================================================
 
-# Group centres from the spare cell names
-set spare_sum {}
+# Every spare counts as unused at placement. A group serves a cell only
+# when it holds a cell of every kind, and the distance to it is that to
+# its farthest spare, so that either cell of a kind can be taken by a
+# change. Distances are Manhattan between cell centres.
+set spare_kinds {nand nor inv aoi mux flop}
 foreach inst [$block getInsts] {
-  if { [regexp {^(spare_\d+_\d+)_} [$inst getName] -> group] } {
+  if { [regexp {^(spare_\d+_\d+)_([a-z]+)\d+$} [$inst getName] -> group kind] && $kind in $spare_kinds } {
     set box [$inst getBBox]
-    dict lappend spare_sum $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend spare_points($group) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set spare_kinds_in $group $kind 1
   }
 }
-set centres {}
-dict for {group points} $spare_sum {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
+
+# The farthest of a group's spares from (x, y) is
+# max(s + a, d + b, c - d, e - s) with s = x + y and d = x - y, where a,
+# b, c and e are the largest -px-py, py-px, px-py and px+py of the group
+set groups {}
+if { [info exists spare_kinds_in] } {
+  dict for {group present} $spare_kinds_in {
+    if { [dict size $present] != [llength $spare_kinds] } {
+      continue
+    }
+    set terms {}
+    foreach point $spare_points($group) {
+      lassign $point x y
+      set values [list [expr {-$x - $y}] [expr {$y - $x}] [expr {$x - $y}] [expr {$x + $y}]]
+      if { $terms eq {} } {
+        set terms $values
+      } else {
+        set terms [lmap old $terms new $values {expr {max($old, $new)}}]
+      }
+    }
+    lappend groups $group {*}$terms
   }
-  lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
-set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
-set worst 0
-set worst_inst {}
+
+# Cells in 40 um bins. A distance within a bin differs from that at the
+# bin centre by at most the bin size, so only the groups within twice the
+# bin size of the nearest one at the centre are tried for its cells.
+set bin [expr {40 * $dbu}]
+set bins {}
 foreach inst $cells {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest {}
-  foreach centre $centres {
-    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-    if { $nearest eq {} || $distance < $nearest } {
-      set nearest $distance
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {$x + $y}] [expr {$x - $y}] [$inst getName]
+}
+set worst 0
+set worst_inst {}
+set worst_group {}
+if { [llength $groups] } {
+  dict for {key members} $bins {
+    lassign $key column row
+    set s [expr {($column + $row + 1) * $bin}]
+    set d [expr {($column - $row) * $bin}]
+    set values {}
+    foreach {group a b c e} $groups {
+      lappend values [expr {max($s + $a, $d + $b, $c - $d, $e - $s)}]
+    }
+    set limit [expr {[tcl::mathfunc::min {*}$values] + 2 * $bin}]
+    set candidates {}
+    foreach {group a b c e} $groups value $values {
+      if { $value <= $limit } {
+        lappend candidates $group $a $b $c $e
+      }
+    }
+    foreach {s d name} $members {
+      set best {}
+      foreach {group a b c e} $candidates {
+        set value [expr {max($s + $a, $d + $b, $c - $d, $e - $s)}]
+        if { $best eq {} || $value < $best } {
+          set best $value
+          set best_group $group
+        }
+      }
+      if { $best > $worst } {
+        set worst $best
+        set worst_inst $name
+        set worst_group $best_group
+      }
     }
   }
-  if { $nearest ne {} && $nearest > $worst } {
-    set worst $nearest
-    set worst_inst [$inst getName]
-  }
 }
-set message [format "spares: %d groups, %.0f um2, %.2f%% of cell area (at least %.1f%%), farthest cell %.1f um (at most %.0f um, %s)" \
-  [llength $centres] $spare_area $share $spare_share [um $worst] $spare_reach $worst_inst]
-if { ![llength $centres] || $share < $spare_share || [um $worst] > $spare_reach } {
+
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+set message [format "spares: %d groups of every kind, %.0f um2, %.2f%% of cell area (at least %.1f%%), farthest cell %.1f um from the farthest spare of its best group (at most %.0f um, %s, %s)" \
+  [expr {[llength $groups] / 5}] $spare_area $share $spare_share [um $worst] $spare_reach $worst_inst $worst_group]
+if { ![llength $groups] || $share < $spare_share || [um $worst] > $spare_reach } {
   fail $message
 } else {
   pass $message

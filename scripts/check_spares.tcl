@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# check_spares.tcl  Unused spare cells left on a routed database
+# check_spares.tcl  Spare placement, use, share and reach
 # ----------------------------------------------------------------------
 
 set database    [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/mayfly_tsi/eco.odb"}]
@@ -53,7 +53,7 @@ proc net_pins {net inst} {
 set cell_area 0.0
 set cells {}
 set spares {}
-set members {}
+set groups {}
 set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -61,11 +61,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { [regexp {^(spare_\d+_\d+)_} $name -> group] } {
-    dict lappend members $group [centre $inst]
-  }
   if { [regexp {^(spare_\d+_\d+)_([a-z]+)\d+$} $name -> group kind] && $kind in $kinds } {
     dict lappend spares $kind [list $inst $group]
+    dict set groups $group {}
     incr spare_count
   } elseif { ![string match spare_* $name] && ![string match *fill* [$master getName]] &&
              ![string match *decap* [$master getName]] } {
@@ -79,6 +77,62 @@ if { $spare_count == 0 || $cell_area == 0.0 } {
 }
 
 # ======================================================================
+# Placement of the group members
+# ======================================================================
+
+# Spares and their tie cells stay FIRM at the place and orientation that
+# the spare stage recorded after legalization, because the blockages over
+# the spare outputs were made from those places
+set failures 0
+set members_checked 0
+set misplaced {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^spare_\d+_\d+_} $name] } {
+    continue
+  }
+  incr members_checked
+  set problems {}
+  if { [$inst getPlacementStatus] ne "FIRM" } {
+    lappend problems [$inst getPlacementStatus]
+  }
+  set recorded {}
+  foreach {property type} {spare_x Int spare_y Int spare_orient String} {
+    set found [odb::db${type}Property_find $inst $property]
+    if { $found eq "NULL" } {
+      lappend problems "no $property"
+    } else {
+      dict set recorded $property [$found getValue]
+    }
+  }
+  if { [dict size $recorded] == 3 } {
+    lassign [$inst getLocation] x y
+    if { $x != [dict get $recorded spare_x] || $y != [dict get $recorded spare_y] } {
+      lappend problems [format "at (%.3f, %.3f), recorded (%.3f, %.3f)" [um $x] [um $y] \
+        [um [dict get $recorded spare_x]] [um [dict get $recorded spare_y]]]
+    }
+    if { [$inst getOrient] ne [dict get $recorded spare_orient] } {
+      lappend problems "[$inst getOrient], recorded [dict get $recorded spare_orient]"
+    }
+  }
+  if { [llength $problems] } {
+    lappend misplaced "$name [join $problems {, }]"
+  }
+}
+foreach line [lrange $misplaced 0 9] {
+  puts "misplaced  $line"
+}
+if { $members_checked == 0 } {
+  puts "FAIL  spares placed: no group member found"
+  incr failures
+} elseif { [llength $misplaced] } {
+  puts "FAIL  spares placed: [llength $misplaced] of $members_checked group members not FIRM at their recorded place and orientation"
+  incr failures
+} else {
+  puts "ok    spares placed: $members_checked group members FIRM at their recorded place and orientation"
+}
+
+# ======================================================================
 # Used and unused
 # ======================================================================
 
@@ -88,7 +142,6 @@ set unused_area 0.0
 set used {}
 foreach kind $kinds {
   set unused($kind) {}
-  set open_groups($kind) {}
   if { ![dict exists $spares $kind] } {
     continue
   }
@@ -136,8 +189,8 @@ foreach kind $kinds {
       lappend used "[$inst getName] ([[$inst getMaster] getName]): [join $reasons {; }]"
       continue
     }
-    lappend unused($kind) [centre $inst]
-    dict set open_groups($kind) $group 1
+    lappend unused($kind) [$inst getName]
+    lappend unused_points($group,$kind) [centre $inst]
     set unused_area [expr {$unused_area + [area $inst]}]
     foreach tie [dict keys $ties] {
       set unused_area [expr {$unused_area + [area $tie]}]
@@ -150,62 +203,126 @@ foreach line $used {
 }
 
 # ======================================================================
-# Reach of each kind
+# Reach to the cells that remain
 # ======================================================================
 
-# Group centres over all their members, spares and tie cells, as
-# check_floorplan places them
-dict for {group points} $members {
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
+# A group serves a cell only while it holds an unused cell of every kind.
+# Since a change may take either cell of a kind, the distance to a kind is
+# that to the farther of its unused cells in the group, and the distance
+# to the group is the largest over the kinds, that is, to its farthest
+# unused spare. Distances are Manhattan between cell centres.
+set serving {}
+foreach group [dict keys $groups] {
+  set complete 1
+  foreach kind $kinds {
+    if { ![info exists unused_points($group,$kind)] } {
+      set complete 0
+    }
   }
-  dict set group_centre $group [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  if { $complete } {
+    lappend serving $group
+  }
 }
 
-# Farthest cell from the nearest of the points, Manhattan between centres
-proc farthest {cells points} {
-  set worst 0
-  set worst_name {}
-  foreach {point name} $cells {
+# The farthest of a set of points from (x, y) is
+# max(s + a, d + b, c - d, e - s) with s = x + y and d = x - y, where a,
+# b, c and e are the largest -px-py, py-px, px-py and px+py of the set.
+# Each set is kept as these four values.
+proc farthest_terms {points} {
+  set terms {}
+  foreach point $points {
     lassign $point x y
-    set nearest {}
-    foreach spare $points {
-      set distance [expr {abs($x - [lindex $spare 0]) + abs($y - [lindex $spare 1])}]
-      if { $nearest eq {} || $distance < $nearest } {
-        set nearest $distance
+    set values [list [expr {-$x - $y}] [expr {$y - $x}] [expr {$x - $y}] [expr {$x + $y}]]
+    if { $terms eq {} } {
+      set terms $values
+    } else {
+      set terms [lmap old $terms new $values {expr {max($old, $new)}}]
+    }
+  }
+  return $terms
+}
+
+# Cells in square bins. Within a bin a distance differs from that at the
+# bin centre by at most the bin size, so a group more than twice the bin
+# size beyond the nearest group at the centre is never the best for a
+# cell of the bin, and is skipped there.
+set bin [expr {40 * $dbu}]
+set bins {}
+foreach {point name} $cells {
+  lassign $point x y
+  dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {$x + $y}] [expr {$x - $y}] $name
+}
+
+# Worst cell, its distance and the group that serves it best
+proc reach {sets} {
+  global bins bin
+  set worst -1
+  set worst_cell {}
+  set worst_group {}
+  dict for {key members} $bins {
+    lassign $key column row
+    set s [expr {($column + $row + 1) * $bin}]
+    set d [expr {($column - $row) * $bin}]
+    set values {}
+    foreach {group a b c e} $sets {
+      lappend values [expr {max($s + $a, $d + $b, $c - $d, $e - $s)}]
+    }
+    set limit [expr {[tcl::mathfunc::min {*}$values] + 2 * $bin}]
+    set candidates {}
+    foreach {group a b c e} $sets value $values {
+      if { $value <= $limit } {
+        lappend candidates $group $a $b $c $e
       }
     }
-    if { $nearest > $worst } {
-      set worst $nearest
-      set worst_name $name
+    foreach {s d name} $members {
+      set best {}
+      foreach {group a b c e} $candidates {
+        set value [expr {max($s + $a, $d + $b, $c - $d, $e - $s)}]
+        if { $best eq {} || $value < $best } {
+          set best $value
+          set best_group $group
+        }
+      }
+      if { $best > $worst } {
+        set worst $best
+        set worst_cell $name
+        set worst_group $best_group
+      }
     }
   }
-  return [list $worst $worst_name]
+  return [list $worst $worst_cell $worst_group]
 }
 
-# A kind's reach is judged, like check_floorplan's, to the centres of the
-# groups that still hold an unused spare of the kind. The distance to the
-# nearest unused spare itself is printed beside it.
-set failures 0
-foreach kind $kinds {
-  set total [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
-  if { ![llength $unused($kind)] } {
-    puts "FAIL  spares $kind: none unused of $total"
-    incr failures
-    continue
+if { ![llength $serving] } {
+  puts "FAIL  spares reach: no group holds an unused cell of every kind"
+  incr failures
+} else {
+  set all_sets {}
+  foreach kind $kinds {
+    set sets {}
+    foreach group $serving {
+      lappend sets $group {*}[farthest_terms $unused_points($group,$kind)]
+      lappend all_points($group) {*}$unused_points($group,$kind)
+    }
+    set total [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]
+    lassign [reach $sets] worst worst_cell worst_group
+    set message [format "spares %-4s %3d of %3d unused, farthest cell %.1f um from the farther unused %s of its best group (%s, %s), at most %.0f um" \
+      $kind [llength $unused($kind)] $total [um $worst] $kind $worst_cell $worst_group $spare_reach]
+    if { [um $worst] > $spare_reach } {
+      puts "FAIL  $message"
+      incr failures
+    } else {
+      puts "ok    $message"
+    }
   }
-  set centres {}
-  foreach group [dict keys $open_groups($kind)] {
-    lappend centres [dict get $group_centre $group]
+
+  foreach group $serving {
+    lappend all_sets $group {*}[farthest_terms $all_points($group)]
   }
-  lassign [farthest $cells $centres] worst worst_name
-  lassign [farthest $cells $unused($kind)] spare_worst spare_worst_name
-  set message [format "spares %-4s %3d of %3d unused in %2d groups, farthest cell %.1f um from a group (at most %.0f um, %s), %.1f um from a spare (%s)" \
-    $kind [llength $unused($kind)] $total [llength $centres] [um $worst] $spare_reach $worst_name \
-    [um $spare_worst] $spare_worst_name]
+  lassign [reach $all_sets] worst worst_cell worst_group
+  set message [format "spares reach: %d of %d groups hold every kind, farthest cell %.1f um from the farthest unused spare of its best group (%s, %s), at most %.0f um" \
+    [llength $serving] [dict size $groups] \
+    [um $worst] $worst_cell $worst_group $spare_reach]
   if { [um $worst] > $spare_reach } {
     puts "FAIL  $message"
     incr failures
