@@ -171,14 +171,19 @@ def metal2_boxes(shapes):
 
 
 # A net lies over a new pin when any of its Metal2, a via's pad included,
-# is closer to one of the pin's shapes than one Metal2 spacing. A net of
-# the pin's own cell, such as a spare's tie net, reaches that cell's
-# inputs beside the pin and does not count.
+# is closer to one of the pin's shapes than one Metal2 spacing, measured
+# between the nearest points as the router measures it. A net of the
+# pin's own cell, such as a spare's tie net, reaches that cell's inputs
+# beside the pin and does not count.
 def over_new_pin(net, shapes):
     cells = {iterm.getInst().getName() for iterm in net.getITerms()}
     for x0, y0, x1, y1 in metal2_boxes(shapes):
         for pin, cell, px0, py0, px1, py1 in new_pins:
-            if cell not in cells and x0 < px1 and px0 < x1 and y0 < py1 and py0 < y1:
+            if cell in cells or not (x0 < px1 and px0 < x1 and y0 < py1 and py0 < y1):
+                continue
+            dx = max(0, px0 + margin - x1, x0 - (px1 - margin))
+            dy = max(0, py0 + margin - y1, y0 - (py1 - margin))
+            if dx * dx + dy * dy < margin * margin:
                 return pin
     return None
 

@@ -122,7 +122,8 @@ def unused(inst, group):
 
 
 # Windows of an output: each of its pin's shapes widened by one Metal2
-# spacing, as the ECO routing's release test measures it
+# spacing, for the search; a wire counts as the ECO routing's release
+# test counts it
 spares = 0
 free_spares = 0
 outputs = []
@@ -203,6 +204,16 @@ def special_shapes(net):
                 yield "Metal2", box.xMin(), box.yMin(), box.xMax(), box.yMax()
 
 
+# The router's spacing is measured between the shapes' nearest points, so
+# a wire beside the corner of the widened window may stand legally within
+# it. A shape counts when it is closer to the pin's shape than one Metal2
+# spacing.
+def too_close(window, x0, y0, x1, y1):
+    dx = max(0, window[0] + margin - x1, x0 - (window[2] - margin))
+    dy = max(0, window[1] + margin - y1, y0 - (window[3] - margin))
+    return dx * dx + dy * dy < margin * margin
+
+
 # Each covering net is a base net, the tie net of another spare, or the
 # spare's own tie net. The last reaches the cell's inputs beside the
 # output and is left out, as the ECO routing's release test leaves it out.
@@ -217,7 +228,7 @@ for net in block.getNets():
         shapes = wire_shapes(wire)
     for what, x0, y0, x1, y1 in list(shapes) + list(special_shapes(net)):
         for window in window_index.over(x0, y0, x1, y1):
-            if window[5] == net.getId():
+            if window[5] == net.getId() or not too_close(window, x0, y0, x1, y1):
                 continue
             if net.getId() in window[6]:
                 kind = "own"
@@ -253,11 +264,11 @@ if covered:
     nets = len(covering["base"] | covering["tie"])
     failures.append(f"{len(covered)} spare outputs under {nets} other nets")
     print(f"FAIL  windows: {len(covered)} of {outputs_free} unused spare outputs hold Metal2 of {nets} other nets "
-          f"within one Metal2 spacing: {under['base']} under {len(covering['base'])} base nets, "
+          f"closer than one Metal2 spacing: {under['base']} under {len(covering['base'])} base nets, "
           f"{under['tie']} under {len(covering['tie'])} tie nets of other spares", flush=True)
 else:
     print(f"ok    windows: {outputs_free} unused spare outputs hold no other net's Metal2 "
-          f"within one Metal2 spacing", flush=True)
+          f"closer than one Metal2 spacing", flush=True)
 
 # ======================================================================
 # Blockages over the spare outputs
@@ -266,8 +277,8 @@ else:
 # Reported only. The ECO flow lifts the blockages over the pins that a
 # change connects.
 output_index = BoxIndex(outputs)
-blocked = {"Metal2": set(), "Via1": set()}
-obstructions = {"Metal2": 0, "Via1": 0}
+blocked = {"Metal2": set()}
+obstructions = {"Metal2": 0}
 for obstruction in block.getObstructions():
     box = obstruction.getBBox()
     layer = box.getTechLayer()
@@ -370,5 +381,5 @@ else:
 if failures:
     print(f"check_spare_access: FAIL, {', '.join(failures)}, on {database}", flush=True)
     sys.exit(1)
-print(f"check_spare_access: PASS, {len(windows)} unused spare outputs free, {len(tie_nets)} tie nets whole, "
+print(f"check_spare_access: PASS, {outputs_free} unused spare outputs free, {len(tie_nets)} tie nets whole, "
       f"on {database}", flush=True)
