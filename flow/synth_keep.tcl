@@ -18,3 +18,8 @@ foreach wrapper {sram_512x16* sram_256x64*} {
     setattr -set keep 1 "$wrapper/c:*$reg"
   }
 }
+
+# The register unit's copy of CONTROL serves the read multiplexer alone,
+# beside it. Merged with the configuration outputs, it would take the read
+# from a register whose fanout spans the core.
+setattr -set keep 1 regs*/c:*control_copy*

@@ -153,6 +153,22 @@ module regs #(
     end
   end
 
+  // The configuration outputs fan out across the core, so the read
+  // multiplexer takes CONTROL from a copy of its own (kept apart from the
+  // outputs in synthesis), loaded with them
+  logic [3:0] control_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_copy <= '0;
+    end else if (write_control) begin
+      control_copy <= host_wdata[3:0];
+    end
+  end
+
+  a_control_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    control_copy == {cfg_e1_cas, cfg_e1_crc4, cfg_ds1_esf, cfg_tu12});
+
   assign idle_load = write_idle | in_reset;
 
   clock_gate u_gate_idle (.clk(clk), .en(idle_load), .test_en(scan_en), .gclk(idle_clk));
@@ -602,16 +618,15 @@ module regs #(
   always_comb begin
     trib_status = '0;
     for (int t = 0; t < TRIBS; t++) begin
-      if (read_trib_row[t / 8] & read_trib_column[t % 8]) begin
-        trib_status = trib_status |
-                      ({trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]} & {4{in_use[t]}});
+      if (read_trib_row[t / 8] & read_trib_column[t % 8] & (~control_copy[0] | (t < TRIBS_TU12))) begin
+        trib_status = trib_status | {trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]};
       end
     end
   end
 
   always_comb begin
     read_value = ({16{read_select[SEL_ID]}}      & DEVICE_ID) |
-                 ({16{read_select[SEL_CONTROL]}} & {12'b0, cfg_e1_cas, cfg_e1_crc4, cfg_ds1_esf, cfg_tu12}) |
+                 ({16{read_select[SEL_CONTROL]}} & {12'b0, control_copy}) |
                  ({16{read_select[SEL_STATUS]}}  & {12'b0, bist_fail, bist_done, bist_running, init_busy}) |
                  ({16{read_select[SEL_BIST]}}    & {11'b0, bist_fail, bist_fail_macro}) |
                  ({16{read_select[SEL_IDLE]}}    & {4'b0, idle_code}) |
