@@ -322,9 +322,15 @@ exists and passes.
        to the base router and a buffer placed under the stale blockage
        without pin access.
      - serious
-     - The spares are FIRM once legalized, and the Metal2 and Via1
-       blockages are made from their final places, each output's pin box
-       widened by one Metal2 spacing.
+     - The spares are FIRM once legalized, and the blockages are made
+       from their final places before global routing. They are Metal2
+       boxes over each output's pin shapes, from which the router keeps
+       one Metal2 spacing, clear of the cell's own inputs. A Via1
+       blockage and boxes widened by the spacing, as first drawn, kept
+       the spares' tie nets from their input pins (756 cut-spacing and
+       64 metal-spacing markers after five routing passes of run D1), so
+       both were dropped; the release test and the access check measure
+       the spacing from the pin's shapes, nearest points apart.
      - the project's spare-access check on the final database, which
        must fail on release 1.1's database; the ECO rehearsal
      - open until the release run

@@ -272,6 +272,24 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - 0 counted (845 bond-pad markers not counted)
      - 1,215,488
      - layout equal to E08's; SIGNOFF PASS on both levels (29 and 30 checks) and release bars (30 and 31); 6 released nets outside the edit rerouted in part
+   * - D1
+     - release 1.3's development build (commit b40bbcb): spare blockages by bounding box with Via1, by pin shape with Via1, and by pin shape on Metal2 clear of the cell's own inputs; access check and host read on the routed layout
+     - +0.181 (final.odb, before the repair rounds)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - third blockage routed clean; the first two kept tie nets from their pins; host read through cfg_tu12 still worst, mended by a CONTROL copy; stopped in its repair rounds
+   * - V15
+     - release 1.3 from an empty build folder (commit 64f7d42): layout, base sums, ECO rehearsal, project checks, gate-level simulations, shift power, comparison with 1.0, sign-off with record and release bars, hand-off
+     - +0.729 (func, project report); -0.038 (shift, spi_miso port budget)
+     - -0.038 (shift)
+     - sign-off not read
+     - -
+     - sign-off not read
+     - -
+     - rehearsal PASS (0 nets released, base-layer XOR empty); spare reach 135.0 um, access check PASS; sign-off still running at this record's writing
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -283,4 +301,5 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
 ``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst``,
 ``e06_held_nets.rst`` (runs E06 and E07), ``v13_release.rst``,
-``e08_released_nets.rst`` and ``v14_release.rst``.
+``e08_released_nets.rst``, ``v14_release.rst``, ``d1_spare_blockages.rst``
+and ``v15_release.rst``.

@@ -29,21 +29,122 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
+| 1.3, new base layers with 1.2's change in the RTL | 64f7d42 | run V15: sign-off still running when this was written; the project's endpoint report shows shift-mode setup at -0.038 ns (`spi_miso`) | not reached | (from V15's sign-off, not yet read) |
 
-Releases 1.0 and 1.1 are rebuilt from their commits, each in a clean
-checkout with an empty `build/`:
+Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
+1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
+with an empty `build/`:
 
     git checkout b328167 && make signoff    # release 1.0
     git checkout 904b71c && make signoff    # release 1.1
+    git checkout 98783c2 && make signoff    # release 1.2
 
 Release 1.0's run builds the frozen layout, the alarm ECO on it, both
 sign-offs and the hand-off views; its ECO flow and patch are kept only at
 that commit. Release 1.1's run builds its layout, its checks, its
-sign-off with the release bars and its hand-off. In the main line,
-`make signoff` builds release 1.2: release 1.1's layout, its recorded
-sums, the alarm-clear change and both levels' sign-off. Run V14 made it
-at commit 98783c2; the commits after it change documents, records and
-code comments only.
+sign-off with the release bars and its hand-off. Release 1.2's run
+builds 1.1's layout, its recorded sums, the alarm-clear change on spare
+cells and both levels' sign-off; its patch, ECO level and change flow
+are kept at that commit. In the main line, `make signoff` builds release
+1.3: its layout, the sums, the ECO rehearsal, the project's checks, the
+sign-off and the hand-off. The figures for 1.3 below come from run V15
+at commit 64f7d42.
+
+## Release 1.3 status
+
+Release 1.3 is a new base layout (plan section 15). The main line's
+sources take release 1.2's alarm-clear change, so `ALARM_EVENT` bits 0 to
+3 are set on the clear of their alarm as well as on its raise, and the
+chip is built and signed off as one level again, `mayfly_tsi`. Function,
+ports, pinout, outline, floorplan, macros, modes, clocks and budgets are
+release 1.2's. The layout mends what the two metal changes showed:
+
+- Spares ready for the next metal change. The spare groups stand on a
+  120 um grid (106 groups; 82 on 1.1's 140 um grid), FIRM from their
+  legalization on, and from global routing on every spare output carries
+  a Metal2 blockage over its pin shapes, clear of the cell's own inputs,
+  so that no base net runs within one Metal2 spacing of a spare's output
+  (run D1, `runs/d1_spare_blockages.rst`). The ECO flow lifts the
+  blockages over the pins that a change connects.
+- The host register read. The read multiplexer of `regs` takes a one-hot
+  select decoded from the SPI bridge's held address and registered at
+  the edge that loads `host_addr`, and reads `CONTROL` from a copy of its
+  own beside it. The read keeps its sample cycle (specification section
+  8.4).
+
+Run V15 (`runs/v15_release.rst`) is the release run: one `make signoff`
+of commit 64f7d42 in a fresh clone with an empty build folder. Its layout, sums, rehearsal, project checks and
+gate-level simulations are done and pass. Its whole sign-off was still
+running when this was written, and it is expected to fail on setup in
+shift mode, where the project's endpoint report on the final database
+reads -0.038 ns at slow on the `spi_miso` port budget (release 1.1:
++0.291 ns). So release 1.3 is not signed off, and release 1.2 stays the
+signed-off release.
+
+Closed (run V15):
+
+- The base sums: full SHA-256 of `eco.odb` (463873ee371b58f1...) and
+  `eco_merged.gds` (a2cfc073e533fb4a...) in `build/mayfly_tsi/base.sha256`,
+  given in full in the run's record. Global routing's database is left
+  out, since its bytes differ between builds while every later stage
+  repeats (runs G02 and V11); its cause was not looked for again.
+- The ECO rehearsal (`make eco-rehearsal`) against those sums: one spare
+  of each kind taken in eight groups near the four core corners and
+  beside the memory strip, each driving an input of the group's other
+  cell of its kind; 216 blockage boxes lifted over the 48 new pins, 0
+  nets released, 96 edited nets routed clean on Metal1 to Metal4
+  (1,222 um), every net whole, `check_eco_nets` PASS with every other net
+  of 27,080 unchanged, and the base-layer XOR empty on all 20 base
+  layers. On release 1.1's layout, which has no blockages, the router
+  releases base nets over the new pins and the rehearsal fails.
+- The spares on the final database: 1,272 of 1,272 unused, 6.30% of cell
+  area; every cell within 135.0 um of the farthest spare of some group
+  (release 1.1: 164.9 um the same way); all 2,544 group members FIRM at
+  their legalized place and orientation; every unused output free of
+  other nets' Metal2 closer than one Metal2 spacing and every tie net
+  whole (`check_spare_access.py`, which fails on release 1.1's layout with
+  348 outputs under 369 nets).
+- The project checks: floorplan (52.9% after placement), utilization
+  57.0% routed, decap 70.7%, clocks (all registers within 0.219 ns of the
+  mean at slow, clock-pin slew 0.107 ns worst at typical, SRAM leads 0.639
+  to 0.844 ns), routing layers; scan shift through all 8 chains,
+  four-state reset and MBIST clean and with a stuck bit on the final
+  netlist; scan-shift power 31.76 mW at 25 MHz and typical.
+- The main line's function at commit 64f7d42 (CI's run): the bench
+  passes all nine runs, `alarm_clear` among them, coverage and mutants
+  pass sign-off's bars, and the lockstep comparison with release 1.0 and
+  both alarm changes passes 9 of 9 runs.
+
+Open:
+
+- Setup in shift mode at slow: -0.038 ns from the `spi_miso` register to
+  its pad against the 10 ns output budget (`make report-endpoints`, and
+  the same path in a session of its own). The pad's delay into the 5 pF
+  load is as before; the register's clock arrives later, and the core
+  registers' arrivals as a whole are about 0.5 ns later than in 1.1 (mean
+  2.792 ns against 2.288 ns at slow) while their span is smaller. The
+  shift repair round resized the register and could not mend the rest.
+  Where the later arrival comes from (the clock-tree stage also took 982
+  s against 123 s in run V14) was not traced. This is the first attempt
+  at this target, so it is a miss of this run, not a listed limit.
+- The host read is still among the ten worst setup endpoints at slow:
+  third, at +0.805 ns, from the `CONTROL` copy's bit 0 through the
+  tributary read's in-use term into `host_rdata[3]`, 76 ps behind the
+  worst (+0.729 ns, the framer bank's code register into the framer
+  context memory's data register). Before the `CONTROL` copy, on run
+  D1's layout, the read held the two worst endpoints at +0.181 and
+  +0.207 ns; release 1.2 had +0.162 ns. Two attempts of three so far.
+- The whole sign-off, the release bars, the workload power by part and
+  the hand-off of run V15 were not yet read when this was written.
+- Coverage and mutants of the final RTL (with the `CONTROL` copy) come
+  from V15's sign-off; `doc/verification.rst` gives those of the RTL
+  before the copy (26 of 30, 20 of 20 in control logic, 99.83% of lines,
+  99.61% of branches).
+- The ECO rehearsal on release 1.1's layout, its seen-to-fail case, was
+  run with the flow's earlier window (the pin's bounding box); there it
+  released tie nets and base nets such as `u_core.u_egr_ctx.dout[57]` and
+  failed. It was not run again with the final window.
+- No tag marks a release.
 
 ## Release 1.2 status
 
@@ -332,24 +433,24 @@ of four spare gates on the frozen layout (runs E03 and C01).
 
 ## Hand-off
 
-`make signoff` builds the hand-off of release 1.2 from the ECO's database
-into `build/eco_clear/views/` (`make handoff HANDOFF_SRC=build/eco_clear
-HANDOFF_STAGE=clear`); `make handoff` (or `make views`) alone builds
-release 1.1's from `build/mayfly_tsi/` into `build/mayfly_tsi/views/`. Each timing
-view comes from an OpenROAD session of its own. The target then runs the
-scan shift and MBIST simulations on the final netlist, checks that the
-committed pinout equals the layout's, and lists every file with its
-SHA-256 sum in `SHA256SUMS`. The views are generated and none is
-committed. The integration notes for board and test engineers are in
-`doc/integration.rst`.
+`make signoff` ends with `make handoff`, which builds release 1.3's
+views from `build/mayfly_tsi/` into `build/mayfly_tsi/views/`. Each
+timing view comes from an OpenROAD session of its own. The target then
+runs the scan shift and MBIST simulations on the final netlist, checks
+that the committed pinout equals the layout's, and lists every file with
+its SHA-256 sum in `SHA256SUMS`. The views are generated and none is
+committed. The final database keeps the spares' Metal2 blockages, which
+the next metal change lifts over the pins that it connects; the GDS
+holds none of them. The integration notes for board and test engineers
+are in `doc/integration.rst`.
 
-The table names the files of release 1.1's folder; release 1.2's folder
-holds the same files, with `clear` in place of `eco`.
+The table names the files of the folder.
 
 | Item | Target | File under `build/mayfly_tsi/` |
 |---|---|---|
 | Merged GDS with pad ring, seal ring and fill | `make gds`, copied by `make handoff` | `eco.gds`, `views/mayfly_tsi.gds` |
 | Final database and DEF | `make gds`, copied by `make handoff` | `eco.odb`, `eco.def`, `views/mayfly_tsi.odb`, `.def` |
+| Sums of the base for the next metal change | `make base-sums` | `base.sha256` |
 | Abstract LEF | `make handoff` | `views/mayfly_tsi.lef` |
 | Liberty, slow, typical, fast | `make handoff` | `views/mayfly_tsi_{slow,typ,fast}.lib` |
 | Scan-inserted netlist | `make handoff` | `views/mayfly_tsi.v` |
@@ -390,18 +491,16 @@ repository.
 | `make place` | synthesis, floorplan, scan flop replacement, power grid, global placement, spare cells, detailed placement |
 | `make check-floorplan` | floorplan, pinout, spare and scan targets on the placed design |
 | `make ci-checks` | the test command of continuous integration |
-| `make gds` | clock tree, shift hold repair, SRAM input slew, routing, fill, the three repair ECO rounds and the merged GDS |
+| `make gds` | clock tree, shift hold repair, SRAM input slew, the spares' output blockages, routing, fill, the three repair ECO rounds and the merged GDS |
 | `make check-backend` | utilization, decap, clock skew, insertion delay and SRAM clock lead on the repaired layout |
+| `make check-spares`, `make check-spare-access` | the spares' reach, share and FIRM places; their outputs free of other nets' Metal2 and their tie nets whole, on a routed database (`SPARES_DB=...`) |
+| `make base-sums` | the SHA-256 sums of the final database and merged GDS, in `build/mayfly_tsi/base.sha256` |
+| `make eco-rehearsal` | the metal-only ECO flow on the final layout, in `build/eco_rehearsal`: the base checked against its sums, one spare of each kind taken in eight groups, routing with every other net held, and the checks that no net was released, only the edited nets changed and the base layers are equal |
 | `make report-endpoints` | the ten worst setup and hold endpoints by class and the port slacks, for each mode and corner |
-| `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
-| `make compare-1.0` | the lockstep comparison of the RTL with release 1.0 and the alarm change on every bench run |
-| `make eco-clear` | release 1.2's change on the built 1.1 layout: the patched copy and its synthesis, the base sums, the spare-cell edit and its routing with every other net held (`flow/eco_route_held.py`), the check that no net changed but the edited and released ones, extraction, GDS, base-layer XOR and simulation netlist |
-| `make eco-clear-bench`, `make eco-clear-function` | the patched level's bench, and its bench with coverage and mutants |
-| `make eco-clear-compare` | the lockstep comparison of the patched RTL with release 1.0 and the same change |
-| `make check-clear`, `make clear-sims`, `make clear-endpoints` | utilization, decap, clocks and routing layers; scan, reset and MBIST simulations; endpoint reports, all on the ECO's database |
-| `make check-spares SPARES_DB=...` | unused spares per kind on a routed database |
 | `make shift-power` | scan-shift power at typical from the shift simulation's activity (`SHIFT_POWER_DIR`, `SHIFT_POWER_STAGE` select the level) |
-| `make signoff` | release 1.2 from a clean checkout: release 1.1's layout, its sums, the change, the project's own checks on the ECO's database, both comparisons with release 1.0, both levels' whole sign-off with its record and the release bars when nothing is pending, and the hand-off of the changed chip |
+| `make handoff` | the hand-off views of the final layout, with its scan and MBIST simulations |
+| `make compare-1.0` | the lockstep comparison of the RTL with release 1.0 and both alarm changes on every bench run |
+| `make signoff` | release 1.3 from a clean checkout: the layout, its sums, the ECO rehearsal, the project's own checks, the gate-level simulations on the final netlist, scan-shift power, the comparison with release 1.0, the whole sign-off with its record and the release bars when nothing is pending, and the hand-off |
 
 ## Continuous integration
 
@@ -410,27 +509,21 @@ the test command `make ci-checks`. The target starts sign-off runs in the
 background, one for lock, design, bench and coverage on 2 jobs and one
 for the mutants on 11 jobs, since a single run builds its benches one
 after another, and the lockstep comparison with release 1.0 on 2 jobs.
-It then makes the patched copy of release 1.2 and starts two more runs
-of the level `mayfly_tsi_clear`, its bench on 1 job and its coverage on
-2. Beside them it synthesizes the design, runs the flow through detailed
+Beside them it synthesizes the design, runs the flow through detailed
 placement on 2 threads, and then holds the placed database to the
 floorplan and scan targets and runs the early sign-off on it. Every part
 runs to its end, and the target fails when any part fails. Scan
-stitching and the stages after placement are not built in CI, and the
-patched level's mutants and lockstep comparison run in `make signoff`
-only.
+stitching and the stages after placement are not built in CI.
 
-A run of `.ci/run` in a fresh clone with an empty `build/` and an empty
-HOME, beside an 8-job sign-off run on the same machine, passed in 20.7
-minutes of wall time and 160.6 minutes of CPU time at commit 038ca1d
-(main bench 857 s, mutants 1,237 s, patched bench 874 s, patched
-coverage 806 s). CI's own run of commit ada54ff, before release 1.2's
-bench was added, passed in 1,147 s (19.1 minutes). On a later, faster machine of the same kind, `.ci/run` in a
-fresh clone of commit 053e422 with an empty `build/` and an empty HOME,
-with nothing else running, passed in 10.9 minutes of wall time and 94.1
-minutes of CPU time. The same in a fresh clone of commit 2a649cd, release
-1.2's documents on run V14's flow, passed in 11.3 minutes of wall time
-(681 s) and 105 minutes of CPU time; CI's own run of the previous
-landing, commit 4704f29, passed in 539 s.
+Release 1.3's CI has one bench again. `.ci/run` in a fresh clone of
+commit 64f7d42 with an empty `build/` and an empty HOME passed in 39.7
+minutes of wall time (2,384 s) and 226.7 minutes of CPU time (bench
+2,296 s, coverage 2,298 s, mutants 2,379 s). It shared the machine with
+release run V15's placement, clock tree and routing and with a
+development build, at a load of up to 25 on 15 cores, and ran at the
+lowest priority for its last ten minutes, so the figure is far above
+the CI machine's own. Release 1.2's CI, with its second bench, passed in
+11.3 minutes (681 s) with nothing else running, and CI's own run of
+commit 4704f29 in 539 s.
 
 `build/` holds every generated file and is not part of the repository.
