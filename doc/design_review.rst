@@ -314,7 +314,11 @@ exists and passes.
        span and as distance from the mean, and no clock target is added.
      - ``scripts/check_clocks.tcl`` and sign-off's ``clocks`` with their
        existing limits on the release database
-     - open until the release run
+     - run V15: every core register within 0.219 ns of the
+       mean at slow (limit 0.30 ns), arrivals 2.573 to 2.998 ns (a span
+       of 0.425 ns), clock-pin slew 0.107 ns worst at typical, SRAM
+       leads 0.639 to 0.844 ns; the whole tree arrives about 0.5 ns later
+       than in release 1.1, which is listed open
    * - R13-2
      - Blockages made when the spares are placed go stale: the spares are
        PLACED, and the clock-tree stage legalizes and mirrors cells, so a
@@ -333,7 +337,11 @@ exists and passes.
        the spacing from the pin's shapes, nearest points apart.
      - the project's spare-access check on the final database, which
        must fail on release 1.1's database; the ECO rehearsal
-     - open until the release run
+     - run V15: the access check passes on the final database
+       (1,272 outputs free, 1,272 tie nets whole) and fails on release
+       1.1's (348 outputs under 369 nets); all 2,544 group members are
+       FIRM at their recorded places; the rehearsal releases no net (12
+       on release 1.1's layout)
    * - R13-3
      - A two-cycle host read would move the read's sample cycle: a counter
        or alarm value would differ from release 1.0's in that cycle, a
@@ -349,8 +357,9 @@ exists and passes.
      - lockstep comparison with release 1.0 passes on 9 of 9 runs, and
        every bench run passes with ``a_read_select``, which fails in the
        run ``spi`` on a scratch copy whose select is not loaded for
-       connection accesses; the endpoint report is open until the release
-       run
+       connection accesses; in run V15's endpoint report the host read
+       is still third among the ten worst at slow (+0.805 ns), listed
+       open
    * - R13-4
      - The reach to spares was measured with every spare unused. A group
        holds two cells of each kind, and in release 1.2 taking the other
@@ -360,7 +369,8 @@ exists and passes.
      - On the base, every cell must lie within 150 um of the farther of
        the two cells of each kind in some group.
      - ``make check-spares`` on the release database
-     - open until the release run
+     - run V15: every cell within 135.0 um of the farthest spare
+       of some group (release 1.1's layout: 164.9 um)
    * - R13-5
      - The ECO rehearsal ran only if it fitted the release run's time,
        although its steps took about five minutes in run V14, and a check
@@ -369,4 +379,5 @@ exists and passes.
      - The rehearsal runs in every release build after the base sums are
        written and against them, and fails the release if it fails.
      - the release run's record
-     - open until the release run
+     - run V15: the rehearsal ran after the base sums were
+       written, checked them, and passed

@@ -64,8 +64,8 @@ $(REHEARSAL_STAMP)/route.stamp: FORCE
 
 eco-rehearsal-route: $(REHEARSAL_DIR)/rehearsal.odb
 
-# A failed change leaves the released list, if the routing session wrote
-# one, on the console
+# A failed change shows the blockages lifted and the nets released, as
+# far as its log has them
 $(REHEARSAL_DIR)/rehearsal.odb: $(REHEARSAL_DIR)/base.checked $(REHEARSAL_STAMP)/route.stamp
 	mkdir -p $(REHEARSAL_LOGS)
 	rm -f $(REHEARSAL_REPORT)_released.txt $(REHEARSAL_REPORT)_unblocked.txt
@@ -74,7 +74,7 @@ $(REHEARSAL_DIR)/rehearsal.odb: $(REHEARSAL_DIR)/base.checked $(REHEARSAL_STAMP)
 	  $(REHEARSAL_TIME) $(REHEARSAL_LOGS)/eco_rehearsal.time \
 	  openroad -no_init -exit -threads $(REHEARSAL_THREADS) flow/eco_metal.tcl > $(REHEARSAL_LOGS)/eco_rehearsal.log 2>&1 || \
 	  { rm -f $@; tail -20 $(REHEARSAL_LOGS)/eco_rehearsal.log; \
-	    grep -s "^Released " $(REHEARSAL_LOGS)/eco_rehearsal.log; exit 1; }
+	    grep -sE "^(Spare output blockages|Released )" $(REHEARSAL_LOGS)/eco_rehearsal.log; exit 1; }
 	grep -E "^(Groups with|Group |Spare output blockages|Nets held|Nets released|Cells unchanged|Rerouted nets whole)" \
 	  $(REHEARSAL_LOGS)/eco_rehearsal.log || true
 	python3 flow/eco_wires.py $(REHEARSAL_DIR)/rehearsal.def $(REHEARSAL_REPORT)_nets.txt Metal4 \

@@ -222,8 +222,8 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"Nets held as special wiring: {held}, with {boxes} shapes; new pins {len(new_pins)}; "
-      f"released {len(released)}", flush=True)
+print(f"Nets held as special wiring: {held}, with {boxes} shapes; new pins {len({pin[0] for pin in new_pins})} "
+      f"with {len(new_pins)} shapes; released {len(released)}", flush=True)
 with open(released_path, "w") as listing:
     for name in sorted(released):
         listing.write(name + "\n")

@@ -127,6 +127,22 @@ new nets and the 48 tie nets that the loads' inputs left; eight of those
 keep one pin and need no wire. The router took six passes (43, 17, 13,
 1, 1, 0 markers). The rehearsal's database and GDS are not shipped.
 
+The same rehearsal was seen to fail. On release 1.1's layout (its sums
+equal to 1.1's recorded ones), which has no blockages:
+
+.. code-block:: text
+
+   eco-rehearsal: 12 nets released over new pins, 48 new pins without a blockage
+
+with a clock-tree net (``clkbuf_gates_l1_2_net``) among the 12 and 8
+markers left by the router, so the change step itself failed. On run
+D1's routed layout before its repair rounds it also failed, with no net
+released and no pin unblocked, but 2 Metal2 spacing markers left
+between a taken spare's tie net, which the release test exempts as the
+pin's own cell's, and the edited net at the abutting load's input. The
+sums check stopped the rehearsal on a merged GDS with one byte appended.
+These runs were made in scratch folders with the committed flow.
+
 5. Project checks
 =================
 

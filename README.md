@@ -95,8 +95,10 @@ Closed (run V15):
   nets released, 96 edited nets routed clean on Metal1 to Metal4
   (1,222 um), every net whole, `check_eco_nets` PASS with every other net
   of 27,080 unchanged, and the base-layer XOR empty on all 20 base
-  layers. On release 1.1's layout, which has no blockages, the router
-  releases base nets over the new pins and the rehearsal fails.
+  layers. On release 1.1's layout, which has no blockages, the same
+  rehearsal fails: `eco-rehearsal: 12 nets released over new pins, 48
+  new pins without a blockage`, a clock-tree net among the 12, and the
+  router left 8 markers.
 - The spares on the final database: 1,272 of 1,272 unused, 6.30% of cell
   area; every cell within 135.0 um of the farthest spare of some group
   (release 1.1: 164.9 um the same way); all 2,544 group members FIRM at
@@ -140,10 +142,18 @@ Open:
   from V15's sign-off; `doc/verification.rst` gives those of the RTL
   before the copy (26 of 30, 20 of 20 in control logic, 99.83% of lines,
   99.61% of branches).
-- The ECO rehearsal on release 1.1's layout, its seen-to-fail case, was
-  run with the flow's earlier window (the pin's bounding box); there it
-  released tie nets and base nets such as `u_core.u_egr_ctx.dout[57]` and
-  failed. It was not run again with the final window.
+- The rehearsal's own-cell exemption rests on the router. The release
+  test never releases a net of the new pin's own cell (a taken spare's
+  tie net), since those run beside the pin by design. On run D1's routed
+  layout (before its repair rounds) the same rehearsal ended with 2
+  Metal2 spacing markers between such a held tie net and the edited net
+  at the abutting load's input (`spare_11_10_tie2_lo` against
+  `spare_11_10_tie7_lo`, `spare_06_07_tie0_lo` against
+  `spare_06_07_tie3_lo`) and failed; on run V15's layout it passed. A
+  real change that leaves some inputs of a taken spare tied meets the
+  same case.
+- The rehearsal's sums cover the final database and merged GDS; the
+  base's DEF and filled GDS, which it also reads, are not under them.
 - No tag marks a release.
 
 ## Release 1.2 status
