@@ -272,9 +272,10 @@ shift mode, so nothing mended it.
 8. Not run or not read
 ======================
 
-- The whole sign-off, the release bars, the lockstep comparison and the
-  hand-off were still running when this record was first written; their
-  results, and the workload power by part, are not in it.
-- The layout picture of release 1.3 was not yet made.
+- The whole sign-off, the release bars and the hand-off were still
+  running when this record was first written; their results, and the
+  workload power by part, are not in it. The lockstep comparison with
+  release 1.0 had passed 9 of 9 runs, and ``make layout-image`` had made
+  the picture in the README.
 - The cause of the tree's later arrival (section 6) was not traced.
 

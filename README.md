@@ -10,15 +10,15 @@ bus with fixed pointers, regenerated framing and CRC, signaling and V5
 BIP-2. It is one flat IHP SG13G2 chip with a 64-pad ring, a 116.64 MHz
 core clock and 14 SRAM macros.
 
-![Routed layout of release 1.2](doc/layout_routed.png)
+![Routed layout of release 1.3](doc/layout_routed.png)
 
-The picture is the merged layout of release 1.2 without fill, from run
-V14 at commit 98783c2. It looks as release 1.1's does, since the change
-is in metal alone. The wiring that differs from release 1.1 is drawn
-below, 200 um around the alarm registers, over the cells' diffusion and
-poly.
+The picture is the merged layout of release 1.3 without fill, from run
+V15 at commit 64f7d42, made by `make layout-image` inside `make signoff`.
+The wiring of release 1.2's alarm-clear change on 1.1's layout, from run
+V14 at commit 98783c2, is drawn below, 200 um around the alarm
+registers, over the cells' diffusion and poly.
 
-![Wiring of the alarm-clear change](doc/layout_edit.png)
+![Wiring of release 1.2's alarm-clear change](doc/layout_edit.png)
 
 ## Releases
 
@@ -111,7 +111,8 @@ Closed (run V15):
   mean at slow, clock-pin slew 0.107 ns worst at typical, SRAM leads 0.639
   to 0.844 ns), routing layers; scan shift through all 8 chains,
   four-state reset and MBIST clean and with a stuck bit on the final
-  netlist; scan-shift power 31.76 mW at 25 MHz and typical.
+  netlist; scan-shift power 31.76 mW at 25 MHz and typical; the lockstep
+  comparison with release 1.0 and both alarm changes, 9 of 9 runs.
 - The main line's function at commit 64f7d42 (CI's run): the bench
   passes all nine runs, `alarm_clear` among them, coverage and mutants
   pass sign-off's bars, and the lockstep comparison with release 1.0 and
