@@ -284,12 +284,12 @@ estimated parasitics. A dash marks a figure that the run did not produce.
    * - V15
      - release 1.3 from an empty build folder (commit 64f7d42): layout, base sums, ECO rehearsal, project checks, gate-level simulations, shift power, comparison with 1.0, sign-off with record and release bars, hand-off
      - +0.729 (func, project report); -0.038 (shift, spi_miso port budget)
-     - -0.038 (shift)
+     - -0.038 (shift, 1 endpoint)
      - sign-off not read
      - -
      - sign-off not read
      - -
-     - rehearsal PASS (0 nets released, base-layer XOR empty); spare reach 135.0 um, access check PASS; sign-off still running at this record's writing
+     - rehearsal PASS (0 nets released, base-layer XOR empty); spare reach 135.0 um, access check PASS; sign-off FAIL on slack (1 of 63 items: shift output setup on spi_miso, -0.0377 ns); 18 other checks passed by the record's writing
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,

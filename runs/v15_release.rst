@@ -12,8 +12,19 @@ database and netlist, the scan-shift power, the lockstep comparison with
 release 1.0 and the whole sign-off with ``--record`` and then with the
 release bars, and the hand-off.
 
-At the time of this record's first writing the whole sign-off was still
-running. Everything before it in ``make signoff`` had passed:
+The whole sign-off fails on one item of ``slack``:
+
+.. code-block:: text
+
+   FAIL  slack        62 of 63 items passed, 2713 s
+           fail output_setup/shift/slow_1p08V_125C: -0.037701 ns (at least 0), u_core.u_spi_if.spi_miso$_DFF_NP0_/Q to spi_miso; 1 of 20 endpoints miss, by 0.0377 ns in all
+
+Lock, design, size, structure, antenna, equiv, placement, crossings
+(27 of 27), grid, lvs (23 of 23), routing, parasitics, electrical,
+corners, constrained, clocks, exceptions and sdc passed. DRC, power, IR,
+the function checks and the record were still running when this record
+was written, and the release bars do not run after a failed recorded
+sign-off. Everything before the sign-off in ``make signoff`` had passed:
 
 .. code-block:: text
 
@@ -272,9 +283,10 @@ shift mode, so nothing mended it.
 8. Not run or not read
 ======================
 
-- The whole sign-off, the release bars and the hand-off were still
-  running when this record was first written; their results, and the
-  workload power by part, are not in it. The lockstep comparison with
+- The rest of the whole sign-off (DRC, power, IR, function checks,
+  record) and the hand-off were still running when this record was
+  written; their results, and the workload power by part, are not in
+  it. The release bars do not run after the failed recorded sign-off. The lockstep comparison with
   release 1.0 had passed 9 of 9 runs, and ``make layout-image`` had made
   the picture in the README.
 - The cause of the tree's later arrival (section 6) was not traced.

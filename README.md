@@ -29,7 +29,7 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
-| 1.3, new base layers with 1.2's change in the RTL | 64f7d42 | run V15: sign-off still running when this was written; the project's endpoint report shows shift-mode setup at -0.038 ns (`spi_miso`) | not reached | (from V15's sign-off, not yet read) |
+| 1.3, new base layers with 1.2's change in the RTL | 64f7d42 | run V15: `slack` FAIL, 62 of 63 items (shift-mode output setup at slow, -0.0377 ns on `spi_miso`); 18 other checks passed by this writing, the rest still running | not reached | (from V15's sign-off, not yet read) |
 
 Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
 1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
@@ -74,11 +74,14 @@ release 1.2's. The layout mends what the two metal changes showed:
 
 Run V15 (`runs/v15_release.rst`) is the release run: one `make signoff`
 of commit 64f7d42 in a fresh clone with an empty build folder. Its layout, sums, rehearsal, project checks and
-gate-level simulations are done and pass. Its whole sign-off was still
-running when this was written, and it is expected to fail on setup in
-shift mode, where the project's endpoint report on the final database
-reads -0.038 ns at slow on the `spi_miso` port budget (release 1.1:
-+0.291 ns). So release 1.3 is not signed off, and release 1.2 stays the
+gate-level simulations are done and pass. Its whole sign-off fails on
+`slack`: one item of 63, output setup in shift mode at slow, -0.0377 ns
+from the `spi_miso` register to its pad (release 1.1: +0.291 ns). The
+lock, design, size, structure, antenna, equivalence, placement,
+crossings, grid, LVS, routing, parasitics, electrical, corners,
+constrained, clocks, exceptions and SDC checks passed; DRC, power, IR,
+the function checks and the record were still running when this was
+written. So release 1.3 is not signed off, and release 1.2 stays the
 signed-off release.
 
 Closed (run V15):
