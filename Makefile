@@ -114,6 +114,7 @@ $(ENDPOINT_DIR)/reports/endpoints_%.rpt: $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).odb $
 	mode_corner=$*; CHECK_DB=$(ENDPOINT_DIR)/$(ENDPOINT_STAGE).odb CHECK_SPEF=$(ENDPOINT_DIR)/$(ENDPOINT_STAGE) \
 	  REPORT_MODE=$${mode_corner%_*} REPORT_CORNER=$${mode_corner##*_} \
 	  openroad -no_init -exit -threads 2 scripts/report_endpoints.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	! grep -E '^\[ERROR' $@.log || exit 1
 	grep -E '^(setup|hold|ports|  )' $@.log > $@
 
 # A routed level's simulation netlist, database and typical parasitics,

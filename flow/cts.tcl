@@ -308,12 +308,16 @@ proc report_arrivals {label pins} {
 
 # The gate tree's root is delayed until the gated registers' mean lies
 # within 0.03 ns of the ungated registers' mean at slow. A gate tree that
-# arrives late moves the register tree instead, and the macros follow.
+# arrives late moves the register tree instead, and the macros follow;
+# but a cell there drives both register roots and moved them by 0.35 ns
+# in run V15, where the gate tree trailed by 0.039 ns: the whole core
+# tree then came 0.5 ns later, and the SPI output's shift-mode budget
+# failed. So a gate tree that trails by less than 0.15 ns stays as it is.
 lassign [gated_split [core_register_pins]] gated_pins ungated_pins
 for {set step 0} {[llength $gated_pins] > 0 && $step < 8} {incr step} {
   set difference [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
   puts [format "Gated registers %.3f ns ahead of the ungated ones, step %d" $difference $step]
-  if { abs($difference) < 0.03 } {
+  if { abs($difference) < 0.03 || ($difference < 0 && $difference > -0.15) } {
     break
   }
   if { $difference > 0 } {

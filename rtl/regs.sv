@@ -415,19 +415,29 @@ module regs #(
     return 8'(1) << addr[2:0];
   endfunction
 
+  // A tributary is in use unless TU-12 mode leaves it out
+  function automatic logic trib_in_use(input logic [14:0] addr, input logic tu12);
+    return ~tu12 | (addr[6:0] < 7'(TRIBS_TU12));
+  endfunction
+
   logic [SELECTS-1:0]   read_select;
   logic [TRIB_ROWS-1:0] read_trib_row;
   logic [7:0]           read_trib_column;
+  logic                 read_trib_in_use;
 
+  // The in-use term is registered with the select: CONTROL is written by
+  // an earlier request, so it is settled at the edge that loads host_addr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select      <= read_decode('0);
       read_trib_row    <= trib_row('0);
       read_trib_column <= trib_column('0);
+      read_trib_in_use <= 1'b1;
     end else if (host_addr_load) begin
       read_select      <= read_decode(host_addr_next);
       read_trib_row    <= trib_row(host_addr_next);
       read_trib_column <= trib_column(host_addr_next);
+      read_trib_in_use <= trib_in_use(host_addr_next, control_copy[0]);
     end
   end
 
@@ -435,6 +445,11 @@ module regs #(
   a_read_select : assert property (@(posedge clk) disable iff (!rst_n)
     (read_select == read_decode(host_addr)) && (read_trib_row == trib_row(host_addr)) &&
     (read_trib_column == trib_column(host_addr)));
+
+  // At every sample of a read, the in-use term equals that of host_addr
+  // under the present CONTROL
+  a_read_trib_in_use : assert property (@(posedge clk) disable iff (!rst_n)
+    (start & ~host_we) |-> (read_trib_in_use == trib_in_use(host_addr, control_copy[0])));
 
   // ====================================================================
   // Clear on read
@@ -618,10 +633,11 @@ module regs #(
   always_comb begin
     trib_status = '0;
     for (int t = 0; t < TRIBS; t++) begin
-      if (read_trib_row[t / 8] & read_trib_column[t % 8] & (~control_copy[0] | (t < TRIBS_TU12))) begin
+      if (read_trib_row[t / 8] & read_trib_column[t % 8]) begin
         trib_status = trib_status | {trib_lomf[t], trib_lof[t], trib_ais[t], trib_lop[t]};
       end
     end
+    trib_status = trib_status & {4{read_trib_in_use}};
   end
 
   always_comb begin

@@ -31,6 +31,16 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef ${spef}_$corner.spef
 
+# Name of a path's clock at one end, empty where that end has none
+# (OpenSTA gives the string NULL there)
+proc path_clock {path side} {
+  set clock [get_property $path $side]
+  if { $clock eq "NULL" || $clock eq "" } {
+    return ""
+  }
+  return [get_name $clock]
+}
+
 # Class of a path from its ends and its group
 proc path_class {path} {
   set start [get_property $path startpoint]
@@ -40,9 +50,7 @@ proc path_class {path} {
   }
   set clocks {}
   foreach side {startpoint_clock endpoint_clock} {
-    set clock ""
-    catch { set clock [get_name [get_property $path $side]] }
-    lappend clocks $clock
+    lappend clocks [path_clock $path $side]
   }
   if { [lindex $clocks 0] ne [lindex $clocks 1] } {
     return "crossing"
@@ -70,8 +78,7 @@ foreach {kind delay} {setup max hold min} {
                -unique_paths_to_endpoint -sort_by_slack]
   set rows {}
   foreach path $paths {
-    set group ""
-    catch { set group [get_name [get_property $path endpoint_clock]] }
+    set group [path_clock $path endpoint_clock]
     lappend rows [list [get_property $path slack] [path_class $path] \
                     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $group]
   }
