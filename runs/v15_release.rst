@@ -23,8 +23,10 @@ Lock, design, size, structure, antenna, equiv, placement, crossings
 (27 of 27), grid, lvs (23 of 23), routing, parasitics, electrical,
 corners, constrained, clocks, exceptions and sdc passed. DRC, power, IR,
 the function checks and the record were still running when this record
-was written, and the release bars do not run after a failed recorded
-sign-off. Everything before the sign-off in ``make signoff`` had passed:
+was written; the machine's session then ended, which stopped the run
+before they reported (the sign-off log's last line is sdc's, at 2954 s),
+so their results do not exist. The release bars do not run after a
+failed recorded sign-off. Everything before the sign-off in ``make signoff`` had passed:
 
 .. code-block:: text
 
@@ -225,8 +227,28 @@ The tree starts with a delay stage from the clock pad in every release;
 in this run its first cell is ``clkdly_core_regs11247_delay311254``
 (``sg13g2_buf_2``) at 1.217 ns after the source, against 1.034 ns through
 ``clkdly_core_regs11042`` in 1.1's clock-tree report. The clock-tree stage
-took 982 s (123 s in run V14). Where the rest of the 0.5 ns is spent was
-not traced in this run.
+took 982 s (123 s in run V14).
+
+Traced after the run, from the clock-tree stage's log: the step that
+brings the gated registers' mean to the ungated registers' overshot. It
+delays the gate tree's root while the gated registers arrive early, and
+puts a cell ahead of both register-tree roots when they arrive late:
+
+.. code-block:: text
+
+   Gated registers 0.407 ns ahead of the ungated ones, step 0
+   Gated registers 0.108 ns ahead of the ungated ones, step 1
+   Gated registers 0.062 ns ahead of the ungated ones, step 2
+   Gated registers -0.039 ns ahead of the ungated ones, step 3
+   clkdly_core_regs11247_delay311254 (sg13g2_buf_2) ahead of clkdly_core_regs11247, clkdly_core_regs11248
+   Gated registers 0.310 ns ahead of the ungated ones, step 4
+   Gated registers 0.046 ns ahead of the ungated ones, step 5
+   Gated registers -0.001 ns ahead of the ungated ones, step 6
+
+For a trail of 0.039 ns, the cell ahead of the register roots moved the
+ungated registers 0.35 ns later, and two more cells on the gate tree
+then moved the gated ones after them: the whole core tree came later.
+Release 1.1's stage stopped at step 1 (0.020 ns).
 
 7. Ten worst endpoints
 ======================
@@ -285,9 +307,11 @@ shift mode, so nothing mended it.
 
 - The rest of the whole sign-off (DRC, power, IR, function checks,
   record) and the hand-off were still running when this record was
-  written; their results, and the workload power by part, are not in
-  it. The release bars do not run after the failed recorded sign-off. The lockstep comparison with
+  written, and the end of the machine's session stopped them before
+  they reported: their results, and the workload power by part, do not
+  exist for this run. The release bars do not run after the failed recorded sign-off. The lockstep comparison with
   release 1.0 had passed 9 of 9 runs, and ``make layout-image`` had made
   the picture in the README.
-- The cause of the tree's later arrival (section 6) was not traced.
+- The cause of the tree's later arrival (section 6) was traced only
+  after the run, from its log.
 
