@@ -254,9 +254,9 @@ only as broad as the bench's stimulus.
 Sign-off draws 30 mutants over all modules and 20 in control logic. Its
 bars are 26 of the 30 and 14 of the 20 caught, and 90% of lines and of
 branches covered. The figures of each release are given in the table
-below. Release 1.3's come from sign-off's ``coverage`` and ``mutants`` on
-the main line (``--only coverage -j 2``, 11 minutes, and ``--only mutants
--j 4``, 48 minutes), release 1.2's from the level ``mayfly_tsi_clear`` of
+below. Release 1.3's come from sign-off's ``coverage`` and ``mutants`` in
+CI's run of commit 1b25a0b, whose tributary read registers its in-use
+term (coverage 1,684 s on 2 jobs, mutants 1,778 s on 11 jobs), release 1.2's from the level ``mayfly_tsi_clear`` of
 patched RTL and bench in run V14, equal to run V12's, and release 1.1's
 from commit 4b32b6e and run V11.
 
@@ -286,8 +286,8 @@ from commit 4b32b6e and run V11.
    * - 1.3
      - 26 of 30
      - 20 of 20
-     - 99.83% (1,794 of 1,797)
-     - 99.61% (766 of 769)
+     - 99.83% (1,804 of 1,807)
+     - 99.61% (769 of 772)
 
 Release 1.3 is at release 1.2's figures or above them. In its draw three
 mutants over all modules and two in control logic were replaced after a
@@ -366,6 +366,19 @@ stopped at the assertion:
 .. code-block:: text
 
    [44881000] %Error: regs.sv:419: Assertion failed in mayfly_tb.dut.u_core.u_regs.a_read_select: 'assert' failed.
+
+The tributary read's in-use term (a tributary above the 63rd reads as
+0 in TU-12 mode) is registered with the select, from the address being
+loaded and the ``CONTROL`` copy's TU-12 bit. ``CONTROL`` is written by
+an earlier request, so it is settled at that edge; the assertion
+``a_read_trib_in_use`` requires the term to equal that of ``host_addr``
+under the present ``CONTROL`` at every read's sample. On a scratch copy
+whose term ignores ``CONTROL`` (tributaries always in use), sign-off's
+``bench`` failed the run ``tu12``:
+
+.. code-block:: text
+
+   fail run/test=tu12: %Error: regs.sv:451: Assertion failed in mayfly_tb.dut.u_core.u_regs.a_read_trib_in_use: 'assert' failed.
 
 That the read keeps its sample cycle is shown by ``make compare-1.0``,
 whose reference samples every register read from a decode of

@@ -530,13 +530,13 @@ runs to its end, and the target fails when any part fails. Scan
 stitching and the stages after placement are not built in CI.
 
 Release 1.3's CI has one bench again. `.ci/run` in a fresh clone of
-commit 64f7d42 with an empty `build/` and an empty HOME passed in 39.7
-minutes of wall time (2,384 s) and 226.7 minutes of CPU time (bench
-2,296 s, coverage 2,298 s, mutants 2,379 s). It shared the machine with
-release run V15's placement, clock tree and routing and with a
-development build, at a load of up to 25 on 15 cores, and ran at the
-lowest priority for its last ten minutes, so the figure is far above
-the CI machine's own. Release 1.2's CI, with its second bench, passed in
+commit 1b25a0b with an empty `build/` and an empty HOME passed in 29.7
+minutes of wall time (1,781 s) and 205.8 minutes of CPU time (bench
+1,701 s, coverage 1,684 s, mutants 1,778 s). It shared the machine with
+release run V16's placement, clock tree and global routing (8 threads),
+so the figure is above the CI machine's own. The run of commit 64f7d42
+beside run V15 took 39.7 minutes at a load of up to 25.
+Release 1.2's CI, with its second bench, passed in
 11.3 minutes (681 s) with nothing else running, and CI's own run of
 commit 4704f29 in 539 s.
 
