@@ -296,6 +296,52 @@ foreach iterm $new_pins {
   }
 }
 puts "Spare output blockages lifted: $lifted over [llength $new_pins] new pins; new pins without a blockage: [llength $unblocked] [lrange $unblocked 0 11]"
+
+# A spare whose input the change connects keeps its own output unused
+# and blocked, but the blockage leaves only small windows round its
+# inputs, one of which now takes the new net and another its tie net:
+# in run V16's rehearsal the router left a short between the two at the
+# input of spare_06_04_nor1. Those outputs' blockages are lifted while
+# the edited nets are routed, and made again afterwards for the next
+# change (check_spare_access.py then finds whether an edited net took
+# the window).
+set new_pin_names {}
+foreach iterm $new_pins {
+  dict set new_pin_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+set load_cells {}
+foreach name [dict keys $touched] {
+  foreach iterm [[dict get $touched $name] getITerms] {
+    if { [$iterm isInputSignal] } {
+      dict set load_cells [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+set restored {}
+foreach inst [dict values $load_cells] {
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] ne "NULL" ||
+         [dict exists $new_pin_names [$inst getName]/[[$iterm getMTerm] getName]] } {
+      continue
+    }
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { [[$box getTechLayer] getName] ne "Metal2" } {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        set pin_box [lindex $shape 1]
+        if { [$box xMin] < [$pin_box xMax] && [$pin_box xMin] < [$box xMax] &&
+             [$box yMin] < [$pin_box yMax] && [$pin_box yMin] < [$box yMax] } {
+          lappend restored [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          odb::dbObstruction_destroy $obstruction
+          break
+        }
+      }
+    }
+  }
+}
+puts "Spare output blockages lifted beside the loads' inputs: [llength $restored] on [dict size $load_cells] load cells"
 set listing [open $build_dir/reports/${output}_unblocked.txt w]
 foreach pin $unblocked {
   puts $listing $pin
@@ -454,6 +500,13 @@ dict for {name lines} $wires {
   }
 }
 puts "Edited nets' wiring read back: [dict size $wires] nets"
+
+# The blockages lifted beside the loads' inputs are made again
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+foreach box $restored {
+  odb::dbObstruction_create $block $metal2 {*}$box
+}
+puts "Spare output blockages made again beside the loads' inputs: [llength $restored]"
 
 # The antenna rule, checked again on this database
 set violations [check_antennas -report_file $build_dir/reports/${output}_antennas.rpt]

@@ -220,9 +220,9 @@ reason   = "Egress FIFO words written in the core, each entry behind a clock gat
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_core.u_spi_if.hold_we", "u_core.u_spi_if.host_addr_next", "u_core.u_spi_if.hold_wdata"]
-to       = ["u_core.u_spi_if.host_we", "u_core.u_spi_if.host_addr", "u_core.u_spi_if.host_wdata", "u_core.u_regs.read_select", "u_core.u_regs.read_trib_row", "u_core.u_regs.read_trib_column"]
+to       = ["u_core.u_spi_if.host_we", "u_core.u_spi_if.host_addr", "u_core.u_spi_if.host_wdata", "u_core.u_regs.read_select", "u_core.u_regs.read_trib_row", "u_core.u_regs.read_trib_column", "u_core.u_regs.read_trib_in_use"]
 gated_by = ["u_core.u_spi_if.u_req_sync*"]
-reason   = "SPI hold registers (the held address is named after the bridge's output host_addr_next in the netlist), loaded with the request's rise and kept until the handshake is idle again. The core copies them only while the synchronized request is high and its own acknowledge is low, and the register unit loads the decoded read select from the held address at the same edge and under the same condition."
+reason   = "SPI hold registers (the held address is named after the bridge's output host_addr_next in the netlist), loaded with the request's rise and kept until the handshake is idle again. The core copies them only while the synchronized request is high and its own acknowledge is low, and the register unit loads the decoded read select and the tributary read's in-use term from the held address at the same edge and under the same condition."
 
 [[crossing]]
 scheme   = "qualified"
