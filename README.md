@@ -13,7 +13,7 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.3](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.3 without fill, from run
-V15 at commit 64f7d42, made by `make layout-image` inside `make signoff`.
+V16 at commit 1b25a0b, made by `make layout-image` inside `make signoff`.
 The wiring of release 1.2's alarm-clear change on 1.1's layout, from run
 V14 at commit 98783c2, is drawn below, 200 um around the alarm
 registers, over the cells' diffusion and poly.
@@ -29,7 +29,7 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
-| 1.3, new base layers with 1.2's change in the RTL | 64f7d42 | run V15: `slack` FAIL, 62 of 63 items (shift-mode output setup at slow, -0.0377 ns on `spi_miso`); 18 other checks passed by this writing, the rest still running | not reached | (from V15's sign-off, not yet read) |
+| 1.3, new base layers with 1.2's change in the RTL | 1b25a0b | run V16: `crossings` FAIL (the new in-use register unlisted, mended in c382c7e); `slack` 63 of 63; `make signoff` also failed on the ECO rehearsal and the project's clock check | not reached | 31.84 mW from V16's per-instance table (sign-off's own total not yet read) |
 
 Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
 1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
@@ -47,8 +47,8 @@ builds 1.1's layout, its recorded sums, the alarm-clear change on spare
 cells and both levels' sign-off; its patch, ECO level and change flow
 are kept at that commit. In the main line, `make signoff` builds release
 1.3: its layout, the sums, the ECO rehearsal, the project's checks, the
-sign-off and the hand-off. The figures for 1.3 below come from run V15
-at commit 64f7d42.
+sign-off and the hand-off. The figures for 1.3 below come from run V16
+at commit 1b25a0b unless another run is named.
 
 ## Release 1.3 status
 
@@ -68,94 +68,113 @@ release 1.2's. The layout mends what the two metal changes showed:
   blockages over the pins that a change connects.
 - The host register read. The read multiplexer of `regs` takes a one-hot
   select decoded from the SPI bridge's held address and registered at
-  the edge that loads `host_addr`, and reads `CONTROL` from a copy of its
-  own beside it. The read keeps its sample cycle (specification section
+  the edge that loads `host_addr`, reads `CONTROL` from a copy of its
+  own beside it, and takes the tributary read's in-use term (tributaries
+  above the 63rd read as 0 in TU-12 mode) from a register loaded at the
+  same edge. The read keeps its sample cycle (specification section
   8.4).
 
-Run V15 (`runs/v15_release.rst`) is the release run: one `make signoff`
-of commit 64f7d42 in a fresh clone with an empty build folder. Its layout, sums, rehearsal, project checks and
-gate-level simulations are done and pass. Its whole sign-off fails on
-`slack`: one item of 63, output setup in shift mode at slow, -0.0377 ns
-from the `spi_miso` register to its pad (release 1.1: +0.291 ns). The
-lock, design, size, structure, antenna, equivalence, placement,
-crossings, grid, LVS, routing, parasitics, electrical, corners,
-constrained, clocks, exceptions and SDC checks passed; DRC, power, IR,
-the function checks and the record were still running when this was
-written. So release 1.3 is not signed off, and release 1.2 stays the
-signed-off release.
+Run V16 (`runs/v16_release.rst`) is the latest release run: one `make
+signoff` of commit 1b25a0b in a fresh clone with an empty build folder.
+`make signoff` failed, on three items:
 
-Closed (run V15):
+- The ECO rehearsal: the router left one short between two edited nets
+  at the input of an untaken spare (`spare_06_04_nor1`), whose output
+  blockage left too little room round its inputs. Commit c382c7e lifts
+  those outputs' blockages while a change is routed and makes them again
+  afterwards; with it, the same rehearsal on V16's base passed (0 nets
+  released, `check_eco_nets` PASS, base-layer XOR empty). That is the
+  mended flow on V16's base, not a release run.
+- Sign-off's `crossings` (25 of 27): the new in-use register, loaded
+  from the bridge's held address, was not named in the SPI crossing's
+  entry. Commit c382c7e names it; `crossings` on V16's netlist with the
+  amended entry passed.
+- The project's clock check: one gated register 0.377 ns from the core
+  clock's mean at slow (limit 0.30), and two macros leading their
+  registers by 0.487 and 0.475 ns (planned 0.50 to 0.90). The gate tree
+  came 0.288 ns behind the ungated registers on the routed layout and the
+  repair rounds' trim could bring it only to 0.133 ns; the latest
+  registers hang under one level-1 branch of the gate tree, fed over a
+  single net from the gate root at the core's north edge. Not mended.
 
-- The base sums: full SHA-256 of `eco.odb` (463873ee371b58f1...) and
-  `eco_merged.gds` (a2cfc073e533fb4a...) in `build/mayfly_tsi/base.sha256`,
+Release 1.3 is therefore not signed off, and release 1.2 stays the
+signed-off release. Run V17, one `make signoff` of commit c382c7e,
+started while this was written; its base has V16's inputs, so the clock
+check is expected to fail again.
+
+Closed (run V16 unless named):
+
+- Shift-mode output budget of `spi_miso` at slow: +0.188 ns (V15
+  -0.038 ns); sign-off's `slack` 63 of 63. In V15 the clock-tree
+  stage's balance put a delay cell ahead of both register trees for a
+  gate tree that trailed by 0.039 ns, and the whole core tree came 0.5
+  ns later; that stage now leaves a trail under 0.15 ns as it is, and
+  V16's core registers arrive at a mean of 2.437 ns at slow (1.1 2.288,
+  V15 2.792 ns).
+- The host read is out of the ten worst setup endpoints at slow. The
+  worst class is the framer bank's code register into the framer
+  context memory's data register, +0.481 ns (`make report-endpoints`).
+  The third attempt at this target: a registered select (D1: read still
+  worst at +0.181 ns), a `CONTROL` copy (V15: third at +0.805 ns), the
+  registered in-use term (V16: out of the ten).
+- The base sums: full SHA-256 of `eco.odb` (6b95ac9cf6e5716f...) and
+  `eco_merged.gds` (53799e46a40a72bb...) in `build/mayfly_tsi/base.sha256`,
   given in full in the run's record. Global routing's database is left
   out, since its bytes differ between builds while every later stage
   repeats (runs G02 and V11); its cause was not looked for again.
-- The ECO rehearsal (`make eco-rehearsal`) against those sums: one spare
-  of each kind taken in eight groups near the four core corners and
-  beside the memory strip, each driving an input of the group's other
-  cell of its kind; 216 blockage boxes lifted over the 48 new pins, 0
-  nets released, 96 edited nets routed clean on Metal1 to Metal4
-  (1,222 um), every net whole, `check_eco_nets` PASS with every other net
-  of 27,080 unchanged, and the base-layer XOR empty on all 20 base
-  layers. On release 1.1's layout, which has no blockages, the same
-  rehearsal fails: `eco-rehearsal: 12 nets released over new pins, 48
-  new pins without a blockage`, a clock-tree net among the 12, and the
-  router left 8 markers.
-- The spares on the final database: 1,272 of 1,272 unused, 6.30% of cell
-  area; every cell within 135.0 um of the farthest spare of some group
+- The spares on the final database: 1,272 of 1,272 unused, 6.33% of cell
+  area; every cell within 135.1 um of the farthest spare of some group
   (release 1.1: 164.9 um the same way); all 2,544 group members FIRM at
   their legalized place and orientation; every unused output free of
   other nets' Metal2 closer than one Metal2 spacing and every tie net
   whole (`check_spare_access.py`, which fails on release 1.1's layout with
   348 outputs under 369 nets).
-- The project checks: floorplan (52.9% after placement), utilization
-  57.0% routed, decap 70.7%, clocks (all registers within 0.219 ns of the
-  mean at slow, clock-pin slew 0.107 ns worst at typical, SRAM leads 0.639
-  to 0.844 ns), routing layers; scan shift through all 8 chains,
-  four-state reset and MBIST clean and with a stuck bit on the final
-  netlist; scan-shift power 31.76 mW at 25 MHz and typical; the lockstep
-  comparison with release 1.0 and both alarm changes, 9 of 9 runs.
-- The main line's function at commit 64f7d42 (CI's run): the bench
-  passes all nine runs, `alarm_clear` among them, coverage and mutants
-  pass sign-off's bars, and the lockstep comparison with release 1.0 and
-  both alarm changes passes 9 of 9 runs.
+- The project checks other than the clock check: floorplan (52.9% after
+  placement), utilization 56.9% routed, decap 71.0%, clock-pin slew
+  0.113 ns worst at typical, routing layers; scan shift through all 8
+  chains, four-state reset and MBIST clean and with a stuck bit on the
+  final netlist; scan-shift power 31.74 mW at 25 MHz and typical; the
+  lockstep comparison with release 1.0 and both alarm changes, 9 of 9
+  runs.
+- Sign-off checks that passed in V16 by this writing: lock, design,
+  size, structure, placement, antenna, equiv, parasitics, electrical,
+  slack, corners, constrained, clocks, exceptions, sdc, routing, lvs,
+  grid, bench, coverage, power.
+- The main line's function at commit 1b25a0b (CI's run): the bench
+  passes all nine runs, `alarm_clear` among them, coverage 99.83% of
+  lines and 99.61% of branches, mutants 26 of 30 and 20 of 20 in control
+  logic, and the lockstep comparison with release 1.0 and both alarm
+  changes passes 9 of 9 runs.
+- The ECO rehearsal passed inside run V15's `make signoff`, on V15's
+  base, and with commit c382c7e's flow on V16's base.
 
 Open:
 
-- Setup in shift mode at slow: -0.038 ns from the `spi_miso` register to
-  its pad against the 10 ns output budget (`make report-endpoints`, and
-  the same path in a session of its own). The pad's delay into the 5 pF
-  load is as before; the register's clock arrives later, and the core
-  registers' arrivals as a whole are about 0.5 ns later than in 1.1 (mean
-  2.792 ns against 2.288 ns at slow) while their span is smaller. The
-  shift repair round resized the register and could not mend the rest.
-  Where the later arrival comes from (the clock-tree stage also took 982
-  s against 123 s in run V14) was not traced. This is the first attempt
-  at this target, so it is a miss of this run, not a listed limit.
-- The host read is still among the ten worst setup endpoints at slow:
-  third, at +0.805 ns, from the `CONTROL` copy's bit 0 through the
-  tributary read's in-use term into `host_rdata[3]`, 76 ps behind the
-  worst (+0.729 ns, the framer bank's code register into the framer
-  context memory's data register). Before the `CONTROL` copy, on run
-  D1's layout, the read held the two worst endpoints at +0.181 and
-  +0.207 ns; release 1.2 had +0.162 ns. Two attempts of three so far.
-- The whole sign-off, the release bars, the workload power by part and
-  the hand-off of run V15 were not yet read when this was written.
-- Coverage and mutants of the final RTL (with the `CONTROL` copy) come
-  from V15's sign-off; `doc/verification.rst` gives those of the RTL
-  before the copy (26 of 30, 20 of 20 in control logic, 99.83% of lines,
-  99.61% of branches).
+- The project's clock check on V16's layout (above). Where the gate
+  tree's lag after routing comes from is traced to its level-1 net; the
+  fix (a gate root at the middle of its level-1 buffers, or a buffer for
+  each level-1 branch, and an aim at the clock-tree stage that allows
+  for the routed lag of 0.17 to 0.30 ns seen in four builds) is not
+  built or tried. Two macros' leads are below the plan: routing took
+  about 0.2 ns off them, and the trim had no faster size step left.
+- A release run that passes: V16 failed on the three items above; V17
+  of commit c382c7e is expected to fail the clock check.
+- Workload power by part and the clock network's power by part from
+  sign-off's own report: V16's sign-off had not ended at this writing.
+  From its per-instance table, the workload power sums to 31.84 mW at
+  typical (goal 36.4 mW), and `scripts/power_groups.py` gives the clock
+  network 13.53 mW by kind of cell (leaf buffers 5.56, upper tree 4.68,
+  gate tree 1.91, clock gates 0.66, dummy loads 0.66, gated leaf
+  buffers 0.06). Release 1.2's 12.46 mW is sign-off's own clock-network
+  figure, so the two are not yet read the same way.
 - The rehearsal's own-cell exemption rests on the router. The release
   test never releases a net of the new pin's own cell (a taken spare's
   tie net), since those run beside the pin by design. On run D1's routed
-  layout (before its repair rounds) the same rehearsal ended with 2
-  Metal2 spacing markers between such a held tie net and the edited net
-  at the abutting load's input (`spare_11_10_tie2_lo` against
+  layout the rehearsal ended with 2 Metal2 spacing markers between such
+  a held tie net and an edited net (`spare_11_10_tie2_lo` against
   `spare_11_10_tie7_lo`, `spare_06_07_tie0_lo` against
-  `spare_06_07_tie3_lo`) and failed; on run V15's layout it passed. A
-  real change that leaves some inputs of a taken spare tied meets the
-  same case.
+  `spare_06_07_tie3_lo`) and failed; on V15's layout it passed, and on
+  V16's it passed with commit c382c7e's flow.
 - The rehearsal's sums cover the final database and merged GDS; the
   base's DEF and filled GDS, which it also reads, are not under them.
 - No tag marks a release.
