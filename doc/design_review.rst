@@ -317,8 +317,14 @@ exists and passes.
      - run V15: every core register within 0.219 ns of the
        mean at slow (limit 0.30 ns), arrivals 2.573 to 2.998 ns (a span
        of 0.425 ns), clock-pin slew 0.107 ns worst at typical, SRAM
-       leads 0.639 to 0.844 ns; the whole tree arrives about 0.5 ns later
-       than in release 1.1, which is listed open
+       leads 0.639 to 0.844 ns; the whole tree arrived about 0.5 ns later
+       than in release 1.1, traced to the clock-tree stage's balance,
+       which now leaves a gate tree trailing by under 0.15 ns as it is.
+       Run V16: arrivals 2.146 to 2.814 ns (mean 2.437 ns), one gated
+       register 0.377 ns from the mean and two SRAM leads of 0.487 and
+       0.475 ns, so the clock check fails; listed open with its traced
+       cause (the gate tree's level-1 net from the root at the core's
+       north edge)
    * - R13-2
      - Blockages made when the spares are placed go stale: the spares are
        PLACED, and the clock-tree stage legalizes and mirrors cells, so a
@@ -358,8 +364,12 @@ exists and passes.
        every bench run passes with ``a_read_select``, which fails in the
        run ``spi`` on a scratch copy whose select is not loaded for
        connection accesses; in run V15's endpoint report the host read
-       is still third among the ten worst at slow (+0.805 ns), listed
-       open
+       was still third among the ten worst at slow (+0.805 ns); with the
+       tributary read's in-use term registered too (assertion
+       ``a_read_trib_in_use``, which fails the run ``tu12`` on a scratch
+       copy whose term ignores ``CONTROL``), run V16's ten worst hold no
+       host read path, the worst +0.481 ns from the framer bank into the
+       framer context memory
    * - R13-4
      - The reach to spares was measured with every spare unused. A group
        holds two cells of each kind, and in release 1.2 taking the other
@@ -380,4 +390,7 @@ exists and passes.
        written and against them, and fails the release if it fails.
      - the release run's record
      - run V15: the rehearsal ran after the base sums were
-       written, checked them, and passed
+       written, checked them, and passed. Run V16: it ran and failed
+       (one short between two edited nets at an untaken spare's inputs),
+       and failed the release; with the flow of commit c382c7e the same
+       rehearsal on V16's base passed

@@ -855,9 +855,13 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-Release 1.3 has not had its release run, so it is not signed off. Its
-RTL passes every bench run and the lockstep comparison with release 1.0,
-whose reference carries both alarm changes. The slack, scan and IR
+Release 1.3 is not signed off: its release runs so far (V15, V16) have
+failed, V16 on its ECO rehearsal, on one crossing entry and on the
+project's clock check (README, release 1.3 status). Its RTL passes every
+bench run and the lockstep comparison with release 1.0, whose reference
+carries both alarm changes. For software, release 1.3 behaves as release
+1.2: the host read keeps its sample cycle, and a tributary above the
+63rd still reads as 0 in TU-12 mode. The slack, scan and IR
 figures of this document come from run V11, on release 1.1's layout, and
 the scan-shift power from run V14, on release 1.2's layout, where the
 worst setup slack is +0.162 ns against +0.188 ns. They stand until the

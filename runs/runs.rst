@@ -290,6 +290,15 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - sign-off not read
      - -
      - rehearsal PASS (0 nets released, base-layer XOR empty); spare reach 135.0 um, access check PASS; sign-off FAIL on slack (1 of 63 items: shift output setup on spi_miso, -0.0377 ns); 18 other checks passed by the record's writing
+   * - V16
+     - release 1.3 from an empty build folder (commit 1b25a0b), as V15 with the tributary in-use term registered and the gate-balance rule
+     - +0.481 (func, project report); +0.188 (shift, spi_miso)
+     - 0
+     - sign-off slack 63 of 63
+     - -
+     - routing 5 of 5
+     - -
+     - make signoff FAIL: rehearsal (1 short at an untaken spare's inputs, mended in c382c7e and passed on V16's base), crossings 25 of 27 (in-use register unlisted, mended in c382c7e), project clock check (gated register 0.377 ns from the mean, two SRAM leads under 0.50 ns); host read out of the ten worst
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -301,5 +310,5 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``g01_first_gated_pass.rst``, ``g02_gated_tree.rst``,
 ``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst``,
 ``e06_held_nets.rst`` (runs E06 and E07), ``v13_release.rst``,
-``e08_released_nets.rst``, ``v14_release.rst``, ``d1_spare_blockages.rst``
-and ``v15_release.rst``.
+``e08_released_nets.rst``, ``v14_release.rst``, ``d1_spare_blockages.rst``,
+``v15_release.rst`` and ``v16_release.rst`` (with run V17).
