@@ -179,6 +179,34 @@ Open:
   base's DEF and filled GDS, which it also reads, are not under them.
 - No tag marks a release.
 
+## Release 1.3 targets
+
+Figures below are from run V16, at commit 1b25a0b, on its final database
+(`build/mayfly_tsi/eco.odb`), unless another run is named. V16 is not a
+passing release run, so this table states where 1.3 stands, not a
+signed-off release.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Alarm-clear change in the main line | RTL, specification, interface, model, bench and reference carry it; one level | all carry it; `mayfly_tsi` alone | commit 1b25a0b | met |
+| Bench | nine runs, `alarm_clear` among them | 9 of 9 pass | CI of 1b25a0b, V16 `bench` | met |
+| Lockstep comparison with release 1.0 and both alarm changes | every run | 9 of 9 | V16, `make compare-1.0` | met |
+| Mutants and coverage | no lower than 1.2's patched level (26 of 30, 19 of 20, 99.83%, 99.61%) | 26 of 30, 20 of 20, 99.83% of lines, 99.61% of branches | CI of 1b25a0b | met |
+| Spares FIRM after legalization | no spare moved or flipped | 2,544 of 2,544 at their recorded place and orientation | V16, `make check-spares` | met |
+| Spare outputs free | no other net's Metal2 in any unused output's window; tie nets whole | 1,272 free, 1,272 tie nets whole; fails on 1.1's layout (348 outputs, 369 nets) | V16, `make check-spare-access` | met |
+| Spare reach | every cell within 150 um of the farther spare of each kind in some group | 135.1 um | V16, `make check-spares` | met |
+| Spare area | at least 2% of cell area | 6.33% | V16, `make check-spares` | met |
+| ECO rehearsal in the release build | no net released, `check_eco_nets` PASS, every net whole, base-layer XOR empty | FAIL in V16 (one short between two edited nets); with commit c382c7e's flow on V16's base: 0 released, PASS, XOR empty | V16; scratch run on V16's base | missed in the release run |
+| Host read out of the ten worst setup endpoints at slow | none of the ten | none; worst +0.481 ns (framer bank into framer context memory) | V16, `make report-endpoints` | met |
+| Clock checks with their limits | every register within 0.30 ns of the mean at slow; SRAM leads 0.50 to 0.90 ns | 0.377 ns (gated register); leads of 0.487 and 0.475 ns on two macros | V16, `make check-backend` (`scripts/check_clocks.tcl`) | missed |
+| Clock span beside 1.0 and 1.2 | given | 2.146 to 2.814 ns, 0.377 ns from the mean (1.0: 2.016 to 2.488, 0.246; 1.2: 2.016 to 2.498, 0.272) | V16 | given |
+| Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v16_release.rst` | V16, `make base-sums` | met |
+| Setup in every mode at slow | sign-off `slack` | 63 of 63; shift `spi_miso` +0.188 ns | V16 `slack` | met |
+| Hold at slow and fast | sign-off `slack` | 63 of 63; +0.045 ns worst at fast (project report) | V16 | met |
+| Workload power, typical | at most 36.4 mW | 31.84 mW summed from sign-off's per-instance table; `power` 5 of 5 | V16 `power` | met |
+| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | `crossings` FAIL (25 of 27); mended entry passes `crossings` on V16's netlist | V16 | missed |
+| Release run | one `make signoff` from a clean checkout | V16 failed (rehearsal, crossings, clock check) | V16 | missed |
+
 ## Release 1.2 status
 
 Release 1.2 is release 1.1's layout with one functional change made on
