@@ -232,30 +232,36 @@ bank's code register into the framer context memory's data register, at
 8. Sign-off
 ===========
 
-The whole sign-off with ``--record`` ran beside the project checks. At
-this record's writing:
+The whole sign-off with ``--record`` ran beside the project checks:
 
 .. code-block:: text
 
-   PASS  lock, design, size, structure, placement, antenna, equiv
    FAIL  crossings    25 of 27 items passed, 104 s
-   PASS  parasitics   3 of 3 items passed, 136 s
-   PASS  electrical   28 of 28 items passed, 140 s
-   PASS  slack        63 of 63 items passed, 145 s
-   PASS  corners      15 of 15 items passed, 153 s
-   PASS  constrained, clocks, exceptions, sdc (627 s)
-   PASS  routing      5 of 5 items passed, 1228 s
-   PASS  lvs          23 of 23 items passed, 1682 s
-   PASS  grid         11 of 11 items passed, 2154 s
-   PASS  bench        14 of 14 items passed, 3211 s
-   PASS  coverage     3 of 3 items passed, 4282 s
+   PASS  lock, design, size, structure, placement, antenna, equiv, parasitics,
+         electrical, slack (63 of 63), corners, constrained, clocks, exceptions,
+         sdc, routing, lvs, grid, bench, coverage, power, macros, gatesim, ir,
+         drc, rtl, mutants, goals
+   figures: bench_ds0_per_frame=2016 synth_cells=21160 die_area_um2=4.8049e+06 core_area_um2=2.1584e+06 cell_area_um2=4.9733e+05 wire_length_um=1.6895e+06 power_mw=31.844 period_ns=8.5734 setup_slack_ns=0.18761 hold_slack_ns=0.04466 timed_endpoints=4242
+   SIGNOFF FAIL mayfly_tsi (not signed off): 28 passed; failed: crossings; not applicable: frozen, rebuilt, levels, faults, record
+
+- Power at typical on the workload: 31.84 mW (goal 36.4): clock network
+  13.53, sequential 7.51, macros 5.76, pads 3.58, combinational 1.46 mW
+  (internal 22.69, switching 9.11, leakage 0.04); 100% of 95,197 pins
+  annotated. Release 1.2 (run V14): 30.63 mW, clock network 12.46.
+- IR drop: 0.391% (4.69 mV) on VDD, 0.384% (4.61 mV) on VSS, limit 1.6%.
+- DRC: 3 of 3 items; 845 markers inside black boxes, where a bond pad
+  meets its I/O cell, not counted by sign-off.
+- Mutants: 26 of 30 over all modules, 20 of 20 in control logic; the
+  survivors are those listed in ``doc/verification.rst``.
 
 The crossing is the new in-use register, loaded from the SPI bridge's
 held address under the same qualified load as the read select, whose
 entry did not name it. Commit c382c7e adds it to that entry; sign-off's
 ``crossings`` on this run's netlist with the amended entry (``--only
 lock,crossings``) passed. The release bars do not run after a failed
-recorded sign-off.
+recorded sign-off, and the record's figures, written to the clone's
+``runs/signoff.csv``, are not taken into the repository from a failing
+run.
 
 9. Run V17
 ==========
@@ -270,4 +276,3 @@ V16's, so its clock checks are expected to fail the same way.
 
 - The release bars (not run after the failed recorded sign-off).
 - The hand-off views (``make signoff`` runs them last).
-- The sign-off's remaining checks at this record's writing (section 8).

@@ -29,7 +29,7 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
-| 1.3, new base layers with 1.2's change in the RTL | 1b25a0b | run V16: `crossings` FAIL (the new in-use register unlisted, mended in c382c7e); `slack` 63 of 63; `make signoff` also failed on the ECO rehearsal and the project's clock check | not reached | 31.84 mW from V16's per-instance table (sign-off's own total not yet read) |
+| 1.3, new base layers with 1.2's change in the RTL | 1b25a0b | run V16: SIGNOFF FAIL, 28 passed, `crossings` failed (the new in-use register unlisted, mended in c382c7e); `make signoff` also failed on the ECO rehearsal and the project's clock check | not reached | 31.84 mW (V16) |
 
 Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
 1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
@@ -136,10 +136,19 @@ Closed (run V16 unless named):
   final netlist; scan-shift power 31.74 mW at 25 MHz and typical; the
   lockstep comparison with release 1.0 and both alarm changes, 9 of 9
   runs.
-- Sign-off checks that passed in V16 by this writing: lock, design,
-  size, structure, placement, antenna, equiv, parasitics, electrical,
-  slack, corners, constrained, clocks, exceptions, sdc, routing, lvs,
-  grid, bench, coverage, power.
+- V16's whole sign-off with `--record`: SIGNOFF FAIL, 28 checks passed
+  and `crossings` failed (above). Passed: lock, design, size, structure,
+  placement, antenna, equiv, parasitics, electrical, slack (setup
+  +0.188 ns, hold +0.045 ns), corners, constrained, clocks, exceptions,
+  sdc, routing, lvs, grid, bench, coverage, power, macros, gatesim, ir
+  (0.391% on VDD, 0.384% on VSS), drc, rtl, mutants (26 of 30, 20 of 20),
+  goals. Workload power 31.84 mW at typical (goal 36.4 mW): clock network
+  13.53, sequential 7.51, macros 5.76, pads 3.58, combinational 1.46 mW
+  (1.2: 12.46, 7.37, 5.76, 3.57, 1.46 mW). Where the clock network's
+  1.07 mW more than 1.2's lies was not compared kind by kind; by kind of
+  cell (`scripts/power_groups.py`): leaf buffers 5.56, upper tree
+  4.68, gate tree 1.91, clock gates 0.66, dummy loads 0.66, gated leaf
+  buffers 0.06 mW.
 - The main line's function at commit 1b25a0b (CI's run): the bench
   passes all nine runs, `alarm_clear` among them, coverage 99.83% of
   lines and 99.61% of branches, mutants 26 of 30 and 20 of 20 in control
@@ -159,14 +168,6 @@ Open:
   about 0.2 ns off them, and the trim had no faster size step left.
 - A release run that passes: V16 failed on the three items above; V17
   of commit c382c7e is expected to fail the clock check.
-- Workload power by part and the clock network's power by part from
-  sign-off's own report: V16's sign-off had not ended at this writing.
-  From its per-instance table, the workload power sums to 31.84 mW at
-  typical (goal 36.4 mW), and `scripts/power_groups.py` gives the clock
-  network 13.53 mW by kind of cell (leaf buffers 5.56, upper tree 4.68,
-  gate tree 1.91, clock gates 0.66, dummy loads 0.66, gated leaf
-  buffers 0.06). Release 1.2's 12.46 mW is sign-off's own clock-network
-  figure, so the two are not yet read the same way.
 - The rehearsal's own-cell exemption rests on the router. The release
   test never releases a net of the new pin's own cell (a taken spare's
   tie net), since those run beside the pin by design. On run D1's routed
@@ -203,8 +204,8 @@ signed-off release.
 | Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v16_release.rst` | V16, `make base-sums` | met |
 | Setup in every mode at slow | sign-off `slack` | 63 of 63; shift `spi_miso` +0.188 ns | V16 `slack` | met |
 | Hold at slow and fast | sign-off `slack` | 63 of 63; +0.045 ns worst at fast (project report) | V16 | met |
-| Workload power, typical | at most 36.4 mW | 31.84 mW summed from sign-off's per-instance table; `power` 5 of 5 | V16 `power` | met |
-| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | `crossings` FAIL (25 of 27); mended entry passes `crossings` on V16's netlist | V16 | missed |
+| Workload power, typical | at most 36.4 mW | 31.84 mW (clock network 13.53 against 1.2's 12.46 mW); `power` 5 of 5 | V16 `power`, `goals` | met |
+| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | SIGNOFF FAIL, 28 passed, `crossings` 25 of 27; the mended entry passes `crossings` on V16's netlist; release bars not run | V16 | missed |
 | Release run | one `make signoff` from a clean checkout | V16 failed (rehearsal, crossings, clock check) | V16 | missed |
 
 ## Release 1.2 status
