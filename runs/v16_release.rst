@@ -191,6 +191,19 @@ Not tried in this run: a gate root at the middle of the level-1 buffers,
 or a buffer for each level-1 branch, and an aim at the clock-tree stage
 that allows for the routed lag.
 
+Development build D2 (branch ``clock-gate-tree``, not in the main line)
+tried two of these on commit 1b25a0b's RTL: the gate tree's top level
+hangs from a buffer at the middle of its level-1 buffers, fed by the
+root beside the pad, and the clock-tree stage aims the gated registers
+0.20 ns ahead; macros stop at a lead under 0.80 ns. At the clock-tree
+stage the gated registers came 0.156 ns ahead (span 2.078 to 2.369 ns
+estimated, V16 2.122 to 2.572). After routing, the first repair round
+found the gate tree 0.130 ns behind again (a routed lag of 0.286 ns) and
+had no cell left to size ahead of the root; the gated registers spread
+from 2.229 to 2.759 ns (V16 2.223 to 2.833). The top buffer narrowed the
+gated spread; the aim did not cover the lag. D2 was read only to its
+first repair round, and its clock check was not run.
+
 Two of the fourteen macros lead their registers by less than the planned
 0.50 ns: at the clock-tree stage they were brought to 0.670 and 0.654 ns
 with two delay cells each, routing took about 0.2 ns off, and the trim
