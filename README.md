@@ -99,8 +99,9 @@ signoff` of commit 1b25a0b in a fresh clone with an empty build folder.
 
 Release 1.3 is therefore not signed off, and release 1.2 stays the
 signed-off release. Run V17, one `make signoff` of commit c382c7e,
-started while this was written; its base has V16's inputs, so the clock
-check is expected to fail again.
+started at 15:29 and was in its repair rounds when this was written; its
+base has V16's inputs, so the clock check is expected to fail again, and
+its results are not in this repository.
 
 Closed (run V16 unless named):
 
@@ -163,8 +164,12 @@ Open:
   tree's lag after routing comes from is traced to its level-1 net; the
   fix (a gate root at the middle of its level-1 buffers, or a buffer for
   each level-1 branch, and an aim at the clock-tree stage that allows
-  for the routed lag of 0.17 to 0.30 ns seen in four builds) is not
-  built or tried. Two macros' leads are below the plan: routing took
+  for the routed lag of 0.17 to 0.30 ns seen in four builds) was tried
+  in development build D2 (branch `clock-gate-tree`, not in the main
+  line): the top buffer narrowed the gated registers' spread (2.229 to
+  2.759 ns after the first repair round, V16 2.223 to 2.833), but the
+  gate tree was again 0.130 ns behind after routing, with no cell left to
+  size ahead of its root (`runs/v16_release.rst`, section 6). Two macros' leads are below the plan: routing took
   about 0.2 ns off them, and the trim had no faster size step left.
 - A release run that passes: V16 failed on the three items above; V17
   of commit c382c7e is expected to fail the clock check.
