@@ -139,11 +139,12 @@ constraints use.
 Both telecom buses are timed by ``line_clk``. The core clock is nominally
 six times the line clock, but no phase or frequency lock is needed. Every
 crossing between the clocks is a two-flop synchronizer, a Gray-coded FIFO
-pointer or data held behind a synchronized qualifier. A frame needs 13,770
-of the 14,580 core cycles that one frame lasts at the nominal clocks, so
-the core keeps up with a line clock up to 5.9% faster than one sixth of
-the core clock (Specification, section 10). The egress frame start is
-exactly 2446 line clocks after the ingress frame start.
+pointer or data held behind a synchronized qualifier. The core keeps up
+with a line clock up to 5% faster than one sixth of the core clock, since
+in TU-12 mode up to 252 tributary bytes follow each other and their
+backlog must fit the 16-entry ingress FIFO (Specification, section 10).
+The egress frame start is exactly 2446 line clocks after the ingress frame
+start.
 
 The constraints take every clock with a 50% duty cycle and allow 250 ps
 of setup and 50 ps of hold uncertainty on each, which must cover the
@@ -178,8 +179,11 @@ after ``rst_n`` rises are given in the table below.
      - 7 core cycles after ``rst_n`` rises if ``spi_cs_n`` is high, else
        3 core cycles after ``spi_cs_n`` rises
 
-The timing constraints bound the delay of ``rst_n`` from its pin to every
-reset synchronizer to one core period (8.57 ns).
+``rst_n`` needs no minimum low time beyond the minimum pulse width of the
+reset synchronizers' flip-flops. Any such pulse resets every domain, which
+is then released as the table gives. The timing constraints bound the
+delay of ``rst_n`` from its pin to every reset synchronizer to one core
+period (8.57 ns).
 
 4.2 Soft resets
 ---------------
@@ -276,7 +280,7 @@ while the initializer or MBIST runs.
    * - ``irq_n``
      - High, since ``IRQ_ENABLE`` resets to 0 (core reset).
      - High after a core reset. During MBIST it follows ``ALARM_EVENT``
-       and ``IRQ_ENABLE``, which MBIST keeps.
+       and ``IRQ_ENABLE``, which MBIST keeps (section 9.3).
    * - ``alarm_*``
      - Low (core reset).
      - ``alarm_los`` is set, because no byte is accepted, and clears one
@@ -673,9 +677,11 @@ through a reset starts a run after the reset. ``bist_done`` rises 66,565 core cy
 after the synchronized start, together with ``bist_fail`` if any read
 differed, and both stay until the next start or reset. The initializer
 then runs for 512 core cycles. While the test runs, traffic is stopped as
-during initialization. The MBIST controller and the initializer are not
-clock-gated, and in MBIST the other clock gates follow their functional
-enables, as in normal operation.
+during initialization. MBIST keeps every register except ``STATUS`` and
+``BIST_STATUS``. The ``CONNECTION`` entries lie in the connection memory
+and are cleared after the test (section 4.3). The MBIST controller and the
+initializer are not clock-gated, and in MBIST the other clock gates follow
+their functional enables, as in normal operation.
 
 9.4 MBIST by register
 ---------------------

@@ -187,7 +187,7 @@ given in the table below.
      - ``IRQ_ENABLE``
      - RW
      - ``0x0000``
-     - ``irq_n`` is low while ``ALARM_EVENT & IRQ_ENABLE`` is not zero
+     - 6:0, one enable for each ``ALARM_EVENT`` bit
    * - ``0x0013``
      - ``PARITY_COUNT``
      - RO, clear on read
@@ -219,7 +219,8 @@ given in the table below.
      - RW
      - ``0x0800``
      - output channel ``o`` (0 to 2047): 10:0 source channel, 11 idle,
-       12 loopback
+       12 loopback: the channel carries ingress channel ``o`` itself, and
+       bits 10:0 are ignored
 
 The ``ALARM`` state bits are the OR over the paths and over the tributaries
 in use (84 in VT1.5 mode, 63 in TU-12 mode), and drive the alarm pins
@@ -242,7 +243,8 @@ read data and the strobe are kept. An event bit is cleared only if the read
 returned it as 1 and no new event has come since the capture, so an event
 is never lost between two reads. The held LOMF bit is cleared only if the
 read returned it as 1 and LOMF is absent in the cycle of the strobe. A read
-that returned ``0xFFFF`` clears nothing.
+refused with ``0xFFFF`` (chip busy, or data too late) clears nothing. A
+saturated counter that is read in time returns ``0xFFFF`` and is cleared.
 
 3. Requests that meet
 =====================
@@ -261,7 +263,7 @@ address or resource.
        the frame in progress carries either the old or the new connection
        for that channel, and every later frame the new one.
    * - host read of a connection entry while the egress reads it
-     - The host read waits at most two cycles and returns the entry as
+     - The host read waits at most one cycle and returns the entry as
        written last.
    * - ingress write and egress read on one data-memory macro in one cycle
      - The egress read is performed. The ingress access waits in its
