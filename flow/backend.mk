@@ -75,8 +75,7 @@ die_side = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(1))
 
 # The kit's scripts write the time into every GDS they stream, so their
 # outputs pass through gds_dates.py, which zeroes those dates alone
-$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_fill.py \
-                                     flow/gds_dates.py
+$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_dates.py
 	mkdir -p $(FLOW_BUILD_DIR)/logs $(FLOW_BUILD_DIR)/tmp
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(call die_side,$<) -rd height=$(call die_side,$<) \
@@ -88,13 +87,10 @@ $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gd
 	  -rd def_file=$< -rd seal_file=$(FLOW_BUILD_DIR)/sealring.gds -rd top=$(DESIGN_NAME) \
 	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds > $(FLOW_BUILD_DIR)/logs/gds_merge.log 2>&1
 	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_fill.time \
-	  klayout -zz -r flow/gds_fill.py -rd in_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds \
-	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds -rd top=$(DESIGN_NAME) > $(FLOW_BUILD_DIR)/logs/gds_fill.log 2>&1
-	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_metal_fill.time \
-	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_metal.gds) \
-	  $(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_activ.gds) > $(FLOW_BUILD_DIR)/logs/gds_metal_fill.log 2>&1
-	python3 flow/gds_dates.py $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_metal.gds $@
+	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	  -rd output_file=$(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_filled.gds) \
+	  $(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds) > $(FLOW_BUILD_DIR)/logs/gds_fill.log 2>&1
+	python3 flow/gds_dates.py $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_filled.gds $@
 
 # Small picture of the routed layout for the documents
 layout-image: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds flow/gds_image.py

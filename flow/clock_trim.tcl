@@ -149,6 +149,11 @@ proc clock_trim_step {master direction} {
   set delays {
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
   }
+  # A delay cell's faster step is the smallest buffer, since two macros
+  # in run V16 stayed under the 0.50 ns lead with delay cells ahead
+  if { $master eq "sg13g2_dlygate4sd1_1" && $direction eq "faster" } {
+    return sg13g2_buf_1
+  }
   foreach chain [list $steps $delays] {
     set index [lsearch -exact $chain $master]
     if { $index < 0 } {

@@ -238,6 +238,21 @@ while { [llength $nodes] > 8 } {
   set nodes $next
   incr level
 }
+
+# The top level hangs from a buffer at the middle of its nodes, since the
+# root beside the pad drove all seven level-1 buffers on one net from the
+# core's north edge, and that net's far ends came 0.7 ns after the root
+# on the routed layout of run V16
+if { [llength $nodes] > 1 } {
+  set xs [lsort -integer [lmap node $nodes {lindex $node 1}]]
+  set ys [lsort -integer [lmap node $nodes {lindex $node 2}]]
+  set top [add_clock_buffer clkbuf_gates_l${level}_0 sg13g2_buf_16 \
+            [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] NULL]
+  foreach node $nodes {
+    [lindex $node 0] connect [[$top findITerm X] getNet]
+  }
+  set nodes [list [list [$top findITerm A]]]
+}
 foreach node $nodes {
   [lindex $node 0] connect [[$gate_root findITerm X] getNet]
 }
@@ -401,7 +416,9 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# A macro that arrives too early gets a delay cell ahead of its leaf
+# A macro that arrives too early gets a delay cell ahead of its leaf.
+# The cells stop within 0.10 ns over the aim, since routing took about
+# 0.2 ns off two macros' lead in run V16.
 set sram_pins {}
 foreach entry $leaves {
   lassign $entry sram leaf
@@ -411,7 +428,7 @@ foreach entry $leaves {
     set offset [sram_clock_lead [$sram getName]]
     puts [format "%-28s step %d lead %.3f ns over %d own registers" [$sram getName] $step $offset \
       [llength $::sram_port_pins([$sram getName])]]
-    if { $offset - $target_offset < 0.05 } {
+    if { $offset - $target_offset < 0.10 } {
       break
     }
     set cell [expr {$offset - $target_offset > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
@@ -448,6 +465,42 @@ estimate_parasitics -placement
 
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100
+
+# Gate tree lead
+# The gate tree is sped up by about its routed lag once the repair above
+# has seen the trees balanced. On the routed layouts of runs V15, V16 and
+# D2 the gated registers came 0.23 to 0.30 ns later than estimated here,
+# and the repair rounds after routing can slow a leading gate tree by
+# sizing but found no cell left to speed a trailing one.
+set gate_lead 0.25
+estimate_parasitics -placement
+lassign [gated_split [core_register_pins]] gated_pins ungated_pins
+for {set step 0} {[llength $gated_pins] > 0 && $step < 12} {incr step} {
+  set lead [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
+  if { $lead >= $gate_lead - 0.03 } {
+    break
+  }
+  set changed 0
+  foreach cell [get_cells -quiet clkbuf_gate_root_delay*] {
+    set master [get_property $cell ref_name]
+    set next   [gate_tree_step $master faster]
+    if { $next eq "" } {
+      continue
+    }
+    replace_cell [get_full_name $cell] $next
+    set sped [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
+    if { abs($sped - $gate_lead) < abs($lead - $gate_lead) } {
+      puts [format "Gate tree lead %.3f -> %.3f ns: %s %s -> %s" $lead $sped [get_full_name $cell] $master $next]
+      set changed 1
+      break
+    }
+    replace_cell [get_full_name $cell] $master
+  }
+  if { !$changed } {
+    puts [format "Gate tree lead %.3f ns: no size step brings it nearer %.2f ns" $lead $gate_lead]
+    break
+  }
+}
 
 detailed_placement
 optimize_mirroring
