@@ -471,35 +471,51 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin
 # has seen the trees balanced. On the routed layouts of runs V15, V16 and
 # D2 the gated registers came 0.23 to 0.30 ns later than estimated here,
 # and the repair rounds after routing can slow a leading gate tree by
-# sizing but found no cell left to speed a trailing one.
-set gate_lead 0.25
-estimate_parasitics -placement
-lassign [gated_split [core_register_pins]] gated_pins ungated_pins
-for {set step 0} {[llength $gated_pins] > 0 && $step < 12} {incr step} {
-  set lead [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
-  if { $lead >= $gate_lead - 0.03 } {
-    break
-  }
-  set changed 0
-  foreach cell [get_cells -quiet clkbuf_gate_root_delay*] {
-    set master [get_property $cell ref_name]
-    set next   [gate_tree_step $master faster]
-    if { $next eq "" } {
-      continue
+# sizing but found no cell left to speed a trailing one, so the aim lies
+# a little over the largest lag. Sizing the delay cells ahead of the gate
+# root gained only 0.11 ns in run D3, so they are taken out, one at a
+# time while that brings the lead nearer its aim.
+proc gate_tree_lead {gated ungated} {
+  estimate_parasitics -placement
+  return [expr {[mean_late_arrival $ungated] - [mean_late_arrival $gated]}]
+}
+
+proc remove_clock_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach pin [$output getITerms] {
+    if { [$pin getInst] ne $inst } {
+      $pin disconnect
+      $pin connect $input
     }
-    replace_cell [get_full_name $cell] $next
-    set sped [expr {[mean_late_arrival $ungated_pins] - [mean_late_arrival $gated_pins]}]
-    if { abs($sped - $gate_lead) < abs($lead - $gate_lead) } {
-      puts [format "Gate tree lead %.3f -> %.3f ns: %s %s -> %s" $lead $sped [get_full_name $cell] $master $next]
-      set changed 1
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set gate_lead 0.35
+lassign [gated_split [core_register_pins]] gated_pins ungated_pins
+if { [llength $gated_pins] > 0 } {
+  set lead [gate_tree_lead $gated_pins $ungated_pins]
+  while { 1 } {
+    set best ""
+    foreach cell [get_cells -quiet clkbuf_gate_root_delay*] {
+      set delay [expr {[get_property [get_pins [get_full_name $cell]/X] arrival_max_rise]
+                     - [get_property [get_pins [get_full_name $cell]/A] arrival_max_rise]}]
+      set trial [expr {$lead + $delay}]
+      if { abs($trial - $gate_lead) < abs($lead - $gate_lead) && ($best eq "" || $delay > [lindex $best 1]) } {
+        set best [list [get_full_name $cell] $delay]
+      }
+    }
+    if { $best eq "" } {
       break
     }
-    replace_cell [get_full_name $cell] $master
+    remove_clock_buffer [$block findInst [lindex $best 0]]
+    set removed [gate_tree_lead $gated_pins $ungated_pins]
+    puts [format "Gate tree lead %.3f -> %.3f ns: %s taken out" $lead $removed [lindex $best 0]]
+    set lead $removed
   }
-  if { !$changed } {
-    puts [format "Gate tree lead %.3f ns: no size step brings it nearer %.2f ns" $lead $gate_lead]
-    break
-  }
+  puts [format "Gate tree lead %.3f ns at slow, aim %.2f ns" $lead $gate_lead]
 }
 
 detailed_placement
