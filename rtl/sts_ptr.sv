@@ -340,13 +340,15 @@ module sts_ptr (
   logic [9:0] pointer_inc;
   logic [9:0] pointer_dec;
 
+  // A new value counts even where it reads as an increment or decrement,
+  // and its third equal word takes priority over the justification.
   assign rule_normal  = (state[flag_path] == STATE_NORMAL);
   assign rule_same    = rule_normal & flag_ndf_normal & flag_same;
-  assign rule_inc     = rule_normal & flag_ndf_normal & flag_i_major & ~flag_d_major;
-  assign rule_dec     = rule_normal & flag_ndf_normal & flag_d_major & ~flag_i_major;
   assign rule_ndf     = flag_ndf_enabled & flag_in_range;
-  assign rule_new     = flag_ndf_normal & flag_in_range & ~rule_same & ~rule_inc & ~rule_dec;
+  assign rule_new     = flag_ndf_normal & flag_in_range & ~rule_same;
   assign rule_accept  = rule_new & flag_new_same & (new_count[flag_path] == 2'd2);
+  assign rule_inc     = rule_normal & flag_ndf_normal & flag_i_major & ~flag_d_major & ~rule_accept;
+  assign rule_dec     = rule_normal & flag_ndf_normal & flag_d_major & ~flag_i_major & ~rule_accept;
   assign rule_invalid = ~(rule_same | rule_inc | rule_dec | rule_ndf | rule_accept | flag_all_ones);
   assign rule_ais     = flag_all_ones & (ais_count[flag_path] == 2'd2);
   assign rule_lop     = rule_invalid & (invalid_count[flag_path] == 3'd7);

@@ -206,12 +206,14 @@ module vt_ptr (
   logic rule_accept;
   logic rule_invalid;
 
+  // A new value counts even where it reads as an increment or decrement,
+  // and its third equal word takes priority over the justification.
   assign rule_same    = normal & ndf_normal & same;
-  assign rule_inc     = normal & ndf_normal & i_major & ~d_major;
-  assign rule_dec     = normal & ndf_normal & d_major & ~i_major;
   assign rule_ndf     = ndf_enabled & in_range;
-  assign rule_new     = ndf_normal & in_range & ~rule_same & ~rule_inc & ~rule_dec;
+  assign rule_new     = ndf_normal & in_range & ~rule_same;
   assign rule_accept  = rule_new & new_same & (word_new_count == 2'd2);
+  assign rule_inc     = normal & ndf_normal & i_major & ~d_major & ~rule_accept;
+  assign rule_dec     = normal & ndf_normal & d_major & ~i_major & ~rule_accept;
   assign rule_invalid = ~(rule_same | rule_inc | rule_dec | rule_ndf | rule_accept | all_ones);
 
   // ====================================================================
