@@ -68,7 +68,9 @@
       "+test=drift",
       "+test=workload",
       "+test=lomf_sticky",
-      "+test=alarm_clear"
+      "+test=alarm_clear",
+      "+test=false_pointer",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -225,6 +225,29 @@ The runs and what each covers are given in the table below.
        LOP
      - alarm clear events, loss of signal from missing bytes, AIS and LOP
        in group 2
+   * - ``false_pointer``
+     - VT1.5 with SF, all 2016 DS0s on a random map; one V1/V2 word of
+       tributary 42 with an enabled NDF and the value 38 while its pointer
+       is 8, then one H1/H2 word of STS-1 0 with an enabled NDF and the
+       value 665 while its pointer is 255, the payload left where it was;
+       each true word that follows reads as an increment or decrement of
+       the false value and of the value that this step gives
+     - ``POINTER_COUNT`` unchanged over the three superframes after the
+       third true VT1.5 word and over the three frames after the third
+       true STS-1 word, so the true pointer is active again at its third
+       word; ``PATH_STATUS`` 0; every output carries its source again, with
+       no wrong byte, once the tributaries of STS-1 0 have found their
+       pointers
+     - three equal new words taking priority over an increment or
+       decrement, sections 3.2, 3.9 and 3.10 of the specification
+   * - ``short_reset``
+     - VT1.5 with SF on 96 outputs; 24 ``rst_n`` pulses of 1 to 8 ns, each
+       between two core clock edges, at each of the six core cycles of a
+       line byte, with the design's assertions on
+     - no assertion fails; ``IDLE_CODE`` at its reset value after every
+       pulse; ``ID`` and ``CONTROL`` read correctly; traffic correct after
+       the pulses, with no FIFO overflow event
+     - ``rst_n`` with no minimum low time (integration notes, section 4.1)
 
 The first seven runs take 42.7 ms of simulated time, against 37.3 ms
 before the pointer, alarm and page-rule checks were added. Their wall
@@ -396,7 +419,9 @@ of range, but not with AIS, LOP, an NDF to a new value or a new pointer.
 AIS and LOP of a tributary are tested in VT1.5 mode, and in TU-12 mode
 on group 2 alone (``alarm_clear``). After a new
 pointer on a path, ``POINTER_COUNT`` is checked as a lower bound, because
-words read at the old offsets may pass as tributary NDFs.
+words read at the old offsets may pass as tributary NDFs. A false NDF
+is sent on an STS-1 and a VT1.5 pointer, and not on the AU-4 or a TU-12
+pointer.
 
 ABCD values that change in traffic, a failing MBIST and the scan shift
 are not exercised. Loss of signal from missing bytes (the 256-cycle rule)
