@@ -247,25 +247,31 @@ module frm_bank #(
   assign ctx_read  = ctx_req & ~ctx_we;
   assign ctx_write = ctx_req & ctx_we;
 
+  // The checks below look up to five cycles back, so each waits until
+  // rst_n has been sampled high at the five edges before. A pulse on the
+  // pin shorter than one cycle holds rst_n low at only four edges, and the
+  // oldest sample would otherwise come from before the reset.
+  let settled = $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5);
+
   // Slots of one pipeline never overlap
-  assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> !$past(slot_start, 1) && !$past(slot_start, 2) && !$past(slot_start, 3)
-                                                 && !$past(slot_start, 4) && !$past(slot_start, 5));
+  assert property (@(posedge clk) disable iff (!rst_n) settled && slot_start |-> !$past(slot_start, 1) && !$past(slot_start, 2)
+                                                 && !$past(slot_start, 3) && !$past(slot_start, 4) && !$past(slot_start, 5));
 
   // Order r0 r1 r2 w0 w1 w2 on addresses 3T to 3T + 2
   assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> ctx_read && ctx_addr == 8'(3 * slot_trib));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, 1) |-> ctx_read && ctx_addr == $past(ctx_addr, 1) + 8'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, 2) |-> ctx_read && ctx_addr == $past(ctx_addr, 2) + 8'd2);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, 3) |-> ctx_write && ctx_addr == $past(ctx_addr, 3));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, 4) |-> ctx_write && ctx_addr == $past(ctx_addr, 4) + 8'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, 5) |-> ctx_write && ctx_addr == $past(ctx_addr, 5) + 8'd2);
-  assert property (@(posedge clk) disable iff (!rst_n) ctx_req |-> slot_start || $past(slot_start, 1) || $past(slot_start, 2)
-                                              || $past(slot_start, 3) || $past(slot_start, 4) || $past(slot_start, 5));
+  assert property (@(posedge clk) disable iff (!rst_n) settled && $past(slot_start, 1) |-> ctx_read && ctx_addr == $past(ctx_addr, 1) + 8'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && $past(slot_start, 2) |-> ctx_read && ctx_addr == $past(ctx_addr, 2) + 8'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && $past(slot_start, 3) |-> ctx_write && ctx_addr == $past(ctx_addr, 3));
+  assert property (@(posedge clk) disable iff (!rst_n) settled && $past(slot_start, 4) |-> ctx_write && ctx_addr == $past(ctx_addr, 4) + 8'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && $past(slot_start, 5) |-> ctx_write && ctx_addr == $past(ctx_addr, 5) + 8'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && ctx_req |-> slot_start || $past(slot_start, 1) || $past(slot_start, 2)
+                                                         || $past(slot_start, 3) || $past(slot_start, 4) || $past(slot_start, 5));
 
   // A write leaves in the cycle after its own word was captured, so the
   // word-0 write data sees old word 0 and never word 1 or 2
-  assert property (@(posedge clk) disable iff (!rst_n) ctx_write |-> $past(ctx_read, 3) && $past(ctx_addr, 3) == ctx_addr);
-  assert property (@(posedge clk) disable iff (!rst_n) ctx_write && ctx_word0_valid |-> $past(slot_start, 3)
-                                                                && $past(ctx_addr, 3) == ctx_addr);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && ctx_write |-> $past(ctx_read, 3) && $past(ctx_addr, 3) == ctx_addr);
+  assert property (@(posedge clk) disable iff (!rst_n) settled && ctx_write && ctx_word0_valid |-> $past(slot_start, 3)
+                                                                           && $past(ctx_addr, 3) == ctx_addr);
 
   // vt_ptr answers every slot in s + 4, and its fields stay for s + 5
   assert property (@(posedge clk) disable iff (!rst_n) vt_valid == stage[4]);

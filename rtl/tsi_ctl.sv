@@ -308,9 +308,14 @@ module tsi_ctl (
   // Assertions
   // ====================================================================
 
+  // Egress requests at least six cycles apart. The check waits until
+  // rst_n has been sampled high at the five edges before, so that no
+  // sample from before a reset shorter than one cycle takes part.
+  let settled = $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5);
+
   assert property (@(posedge clk) disable iff (!rst_n)
-    !egr_rd_req || !($past(egr_rd_req, 1) || $past(egr_rd_req, 2) || $past(egr_rd_req, 3)
-                     || $past(egr_rd_req, 4) || $past(egr_rd_req, 5)));
+    settled && egr_rd_req |-> !($past(egr_rd_req, 1) || $past(egr_rd_req, 2) || $past(egr_rd_req, 3)
+                                || $past(egr_rd_req, 4) || $past(egr_rd_req, 5)));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !ds0_valid || ds0_trib < 7'(TRIBS));
