@@ -231,15 +231,24 @@ The runs and what each covers are given in the table below.
        is 8, then one H1/H2 word of STS-1 0 with an enabled NDF and the
        value 665 while its pointer is 255, the payload left where it was;
        each true word that follows reads as an increment or decrement of
-       the false value and of the value that this step gives
+       the false value and of the value that this step gives; meanwhile
+       eight equal V1/V2 words with a new value in range and NDF 0101 on
+       tributary 33 and 1010 on tributary 50, each ended by an enabled
+       NDF, and in the superframe of those NDFs one word with NDF 1000 and
+       a new value on tributary 36
      - ``POINTER_COUNT`` unchanged over the three superframes after the
-       third true VT1.5 word and over the three frames after the third
-       true STS-1 word, so the true pointer is active again at its third
-       word; ``PATH_STATUS`` 0; every output carries its source again, with
-       no wrong byte, once the tributaries of STS-1 0 have found their
-       pointers
+       third true VT1.5 word, through the eight invalid words and over the
+       three frames after the third true STS-1 word, so the true pointer
+       is active again at its third word; LOP in ``TRIB_STATUS`` of
+       tributaries 33 and 50 clear after seven invalid words, set after
+       the eighth and clear after the NDF; ``POINTER_COUNT`` 3 one frame
+       after the V2 byte of the two NDFs and of NDF 1000, so NDF 1000 is
+       taken as enabled; ``PATH_STATUS`` 0; every output carries its
+       source again, with no wrong byte, once the tributaries of STS-1 0
+       have found their pointers
      - three equal new words taking priority over an increment or
-       decrement, sections 3.2, 3.9 and 3.10 of the specification
+       decrement, the NDF majority rule, sections 3.2, 3.9 and 3.10 of the
+       specification
    * - ``short_reset``
      - VT1.5 with SF on 96 outputs; 24 ``rst_n`` pulses of 1 to 8 ns, each
        between two core clock edges, at each of the six core cycles of a
@@ -363,6 +372,27 @@ fails too:
 
    fail run/test=spi: BENCH FAIL, after: [1547271000] ERROR ALARM_EVENT.AIS not set by the end of AIS (0002)
    fail run/test=alarm_clear: BENCH FAIL, after: [250498000] ERROR irq_n 1 in cycle 29216, with ALARM_EVENT 01 and IRQ_ENABLE 7f in cycle 29215
+
+The run ``false_pointer`` catches two control-logic mutants of
+``vt_ptr`` that no other run catches. With ``ndf_normal`` stuck at 1 in
+the rule of three equal words, words with NDF 0101 or 1010 are accepted as
+a new pointer at the third. With the term of NDF bits 1 to 3 stuck at 0 in
+the enabled-NDF vote, NDF 1000 is not taken as enabled, and its value is
+accepted only as the third of three normal words. On scratch copies of
+``vt_ptr`` with each change made by hand the run failed as below, and it
+passes on the design:
+
+.. code-block:: text
+
+   ndf_normal stuck at 1 in rule_new:
+   [6018076000] ERROR POINTER_COUNT over the three superframes after the third true VT1.5 pointer word, with NDF 0101 and 1010 words: register 0015 expected 0000 got 0002
+   [7518067000] ERROR POINTER_COUNT after eight equal words with NDF 0101 and 1010: register 0015 expected 0000 got 0002
+   [7522267000] ERROR TRIB_STATUS 33 after eight words with an invalid NDF: AIS and LOP 00, expected 01 (0008)
+   bits[1] & bits[2] & bits[3] stuck at 0 in ndf_enabled:
+   [8018063000] ERROR POINTER_COUNT after two enabled NDFs and one NDF 1000: register 0015 expected 0003 got 0002
+
+The added cases make the run 11.29 ms of simulated time, against 9.29 ms
+before.
 
 The sweep of ``bist_start`` at the end of ``idle_bist`` fails at offset 1
 on a scratch change that returns 0 on the refused connection read, and
