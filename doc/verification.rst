@@ -391,8 +391,10 @@ passes on the design:
    bits[1] & bits[2] & bits[3] stuck at 0 in ndf_enabled:
    [8018063000] ERROR POINTER_COUNT after two enabled NDFs and one NDF 1000: register 0015 expected 0003 got 0002
 
-The added cases make the run 11.29 ms of simulated time, against 9.29 ms
-before.
+With these cases sign-off's ``mutants`` gives 26 of 30 caught over all
+modules and 20 of 20 in control logic (1,535 s on 8 jobs), both mutants of
+``vt_ptr`` caught by ``false_pointer``. The added cases make the run 11.29
+ms of simulated time, against 9.29 ms before.
 
 The sweep of ``bist_start`` at the end of ``idle_bist`` fails at offset 1
 on a scratch change that returns 0 on the refused connection read, and
