@@ -826,7 +826,8 @@ that is already built.
    * - File
      - Contents
    * - ``mayfly_tsi.gds``
-     - merged layout with pad ring, seal ring and fill
+     - merged layout with pad ring, and the PDK's seal ring and fill
+       (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2)
    * - ``mayfly_tsi.odb``, ``mayfly_tsi.def``
      - the final database and its DEF
    * - ``mayfly_tsi.lef``

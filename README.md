@@ -515,7 +515,7 @@ The table names the files of the folder.
 
 | Item | Target | File under `build/mayfly_tsi/` |
 |---|---|---|
-| Merged GDS with pad ring, seal ring and fill | `make gds`, copied by `make handoff` | `eco.gds`, `views/mayfly_tsi.gds` |
+| Merged GDS with pad ring, and the kit's seal ring and fill (front end, metal and top metal) | `make gds`, copied by `make handoff` | `eco.gds`, `views/mayfly_tsi.gds` |
 | Final database and DEF | `make gds`, copied by `make handoff` | `eco.odb`, `eco.def`, `views/mayfly_tsi.odb`, `.def` |
 | Sums of the base for the next metal change | `make base-sums` | `base.sha256` |
 | Abstract LEF | `make handoff` | `views/mayfly_tsi.lef` |
