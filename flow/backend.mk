@@ -73,9 +73,15 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_D
 # Die side in um from the DEF's DIEAREA
 die_side = $(shell awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(1))
 
+# The kit's metal fill at its batch distances left the core's Metal2 and
+# Metal3 under 25% in 800 um windows (run D3)
+FILL_DISTANCE_M2 = 0.6
+FILL_DISTANCE_M3 = 0.6
+
 # The kit's scripts write the time into every GDS they stream, so their
 # outputs pass through gds_dates.py, which zeroes those dates alone
-$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/gds_dates.py
+$(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gds_merge.py flow/kit_fill.py \
+                                     flow/gds_dates.py
 	mkdir -p $(FLOW_BUILD_DIR)/logs $(FLOW_BUILD_DIR)/tmp
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(call die_side,$<) -rd height=$(call die_side,$<) \
@@ -87,8 +93,9 @@ $(FLOW_BUILD_DIR)/$(GDS_SOURCE).gds: $(FLOW_BUILD_DIR)/$(GDS_SOURCE).def flow/gd
 	  -rd def_file=$< -rd seal_file=$(FLOW_BUILD_DIR)/sealring.gds -rd top=$(DESIGN_NAME) \
 	  -rd out_file=$(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds > $(FLOW_BUILD_DIR)/logs/gds_merge.log 2>&1
 	/usr/bin/time -f "%e s %M kB" -o $(FLOW_BUILD_DIR)/logs/gds_fill.time \
-	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=$(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_filled.gds) \
+	  env $(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/kit_fill.py \
+	  -rd output_file=$(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_filled.gds) -rd work_dir=$(abspath $(FLOW_BUILD_DIR)/tmp) \
+	  -rd distance_m2=$(FILL_DISTANCE_M2) -rd distance_m3=$(FILL_DISTANCE_M3) \
 	  $(abspath $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_merged.gds) > $(FLOW_BUILD_DIR)/logs/gds_fill.log 2>&1
 	python3 flow/gds_dates.py $(FLOW_BUILD_DIR)/$(GDS_SOURCE)_filled.gds $@
 

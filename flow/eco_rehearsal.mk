@@ -110,7 +110,7 @@ $(REHEARSAL_LOGS)/access.log: $(REHEARSAL_DIR)/rehearsal.odb
 # ======================================================================
 
 $(REHEARSAL_STAMP)/gds.stamp: FORCE
-	@scripts/stamp $@ flow/gds_merge.py flow/gds_dates.py
+	@scripts/stamp $@ flow/gds_merge.py flow/kit_fill.py flow/gds_dates.py
 
 eco-rehearsal-gds: $(REHEARSAL_DIR)/rehearsal.gds
 
