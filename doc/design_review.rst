@@ -324,7 +324,10 @@ exists and passes.
        register 0.377 ns from the mean and two SRAM leads of 0.487 and
        0.475 ns, so the clock check fails; listed open with its traced
        cause (the gate tree's level-1 net from the root at the core's
-       north edge)
+       north edge). Run V18, with the gate tree's top buffer and its lead
+       at the clock-tree stage: every core register within 0.253 ns of
+       the mean, arrivals 1.969 to 2.443 ns, SRAM leads 0.590 to 0.835
+       ns, clock check passed
    * - R13-2
      - Blockages made when the spares are placed go stale: the spares are
        PLACED, and the clock-tree stage legalizes and mirrors cells, so a
@@ -393,4 +396,50 @@ exists and passes.
        written, checked them, and passed. Run V16: it ran and failed
        (one short between two edited nets at an untaken spare's inputs),
        and failed the release; with the flow of commit c382c7e the same
-       rehearsal on V16's base passed
+       rehearsal on V16's base passed. Run V18: it ran after the sums and
+       failed (one Metal2 spacing violation between an edited net and a
+       held base wire beside an untaken spare's input), and failed the
+       release
+   * - R13-6
+     - A consistent new pointer value that read as an increment or
+       decrement of the active pointer never counted toward the three
+       equal words, so after one false enabled NDF (a line error, or
+       payload bytes taken as H1 and H2 before the first ingress C1) a
+       path could stay on the false pointer, in LOP for most tributaries
+       and with wrong bytes sent as valid for others.
+     - serious
+     - Every in-range word with normal NDF other than the active pointer
+       counts as a new value, and the third equal one is accepted ahead
+       of the justification, in the STS-1/AU-4 and VT/TU interpreters
+       (ITU-T G.707, section 8.1.7, rule 2).
+     - bench run ``false_pointer`` (fails on the old RTL); the lockstep
+       reference takes the same rule
+     - pass: ``false_pointer`` passes, and on the old RTL reports
+       ``POINTER_COUNT`` events after the third true word and bytes that
+       match no source; the NDF majority cases added to it kill the two
+       control-logic mutants that survived the change
+   * - R13-7
+     - The framer bank's slot-order assertions and the egress request
+       spacing assertion compared samples up to five cycles old, which
+       after a legal ``rst_n`` pulse shorter than one core cycle came from
+       before the reset, so they failed in legal operation.
+     - serious
+     - Each such assertion waits until ``rst_n`` has been high at the
+       five edges it looks back over; the synthesized design is unchanged.
+     - bench run ``short_reset`` (fails on the old RTL), 24 pulses of 1 to
+       8 ns in traffic with the assertions on
+     - pass: ``short_reset`` passes, and stopped at ``frm_bank.sv:260`` on
+       the old RTL; a slot-order fault made by hand still fires the
+       guarded assertion in ``vt15``
+   * - R13-8
+     - The flow placed its own Activ, GatPoly, Metal2 and Metal3 fill and
+       ran the kit's fill without its front end, although the
+       requirements take the fill from the PDK.
+     - serious
+     - The merged GDS takes the kit's three fill macros, the metal one
+       with its Metal2 and Metal3 distance set to 0.6 um through the
+       option its dialog offers.
+     - sign-off ``drc`` on the kit-filled GDS
+     - run D3: at the kit's batch distances, five 800 um windows failed
+       M2Fil.h and M3Fil.h (21.3 to 24.5%), every other rule passed. Run
+       V18, at 0.6 um: ``drc`` 3 of 3 passed in its whole sign-off

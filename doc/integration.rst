@@ -17,7 +17,12 @@ RTL carries the alarm-clear change of release 1.2. For software, release
 1.3 behaves as release 1.2. The registers and their reset values are the
 same, a register read is sampled in the same core cycle and answered with
 the same timing (section 5.3), and ``ALARM_EVENT`` bits 0 to 3 are set
-when their alarm clears as well as when it is raised (section 7.1).
+when their alarm clears as well as when it is raised (section 7.1). On
+the line, the pointer interpreters accept a consistent new pointer value
+at its third word also where it reads as an increment or decrement
+(specification, section 3.2), so a path or tributary that took a false
+new data flag locks on its true pointer again within three words, where
+release 1.2 could stay on the false one.
 
 Release 1.1's ports behave exactly as those of release 1.0 as handed off,
 cycle by cycle, with the loss-of-multiframe alarm held until it is read:
@@ -862,17 +867,18 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-Release 1.3 is not signed off: its release runs so far (V15, V16) have
-failed, V16 on its ECO rehearsal, on one crossing entry and on the
-project's clock check (README, release 1.3 status). Its RTL passes every
-bench run and the lockstep comparison with release 1.0, whose reference
-carries both alarm changes. For software, release 1.3 behaves as release
-1.2: the host read keeps its sample cycle, and a tributary above the
-63rd still reads as 0 in TU-12 mode. The slack, scan and IR
-figures of this document come from run V11, on release 1.1's layout, and
-the scan-shift power from run V14, on release 1.2's layout, where the
-worst setup slack is +0.162 ns against +0.188 ns. They stand until the
-release run of release 1.3 replaces them.
+Release 1.3 is not a signed-off release. Its latest release run, V18,
+passes the whole sign-off (SIGNOFF PASS, 29 checks) on a GDS that was
+filled again by hand with the kit's fill, but the run as one ``make
+signoff`` failed on its ECO rehearsal and on the lockstep reference's
+assertions (README, release 1.3 status). Its RTL passes every bench run
+and, with the reference mended, the lockstep comparison with release 1.0.
+The slack, scan and IR figures of this document come from run V11, on
+release 1.1's layout, and the scan-shift power from run V14, on release
+1.2's layout. V18 gives setup +0.053 ns (``spi_miso`` in shift mode),
+hold +0.047 ns, IR drop 0.358%, workload power 31.40 mW and scan-shift
+power 31.60 mW. They replace this document's figures when release 1.3 is
+signed off.
 
 Release 1.2 was built by run V14, one ``make signoff`` of commit 98783c2
 from a clean checkout, which rebuilt release 1.1's layout, matched its

@@ -299,6 +299,24 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - routing 5 of 5
      - -
      - make signoff FAIL: rehearsal (1 short at an untaken spare's inputs, mended in c382c7e and passed on V16's base), crossings 25 of 27 (in-use register unlisted, mended in c382c7e), project clock check (gated register 0.377 ns from the mean, two SRAM leads under 0.50 ns); host read out of the ten worst
+   * - D3
+     - development build to the filled GDS (commit bb59b74's RTL, clock-tree stage and fill of 517bd5a), 6 threads
+     - -
+     - -
+     - -
+     - -
+     - drc FAIL on M2Fil.h and M3Fil.h alone (kit's fill at batch distances)
+     - -
+     - gate tree 0.025 ns behind after routing (V16 0.288); clock check FAIL by 8 ps (0.308 ns, host read-data registers); SRAM leads 0.602 to 0.778 ns; kit's fill 1,312 s and 17.2 GB
+   * - V18
+     - release 1.3 from an empty build folder (commit e803ed4, bench of cfd8feb), with the pointer rule, assertion and fill mends; GDS filled again by hand with 63e8aae's fill, sign-off run again on it
+     - +0.747 (func, project report); +0.053 (shift, spi_miso)
+     - 0
+     - +0.047 (fast, project report)
+     - -
+     - drc 3 of 3 on the refilled GDS
+     - -
+     - clock check PASS (0.253 ns, leads 0.590 to 0.835 ns); rehearsal FAIL (one Metal2 spacing violation beside an untaken spare's input); whole sign-off SIGNOFF PASS (29) and release bars SIGNOFF PASS (30) on the refilled GDS; compare-1.0 10 of 11 (reference mended in 7f148aa)
 
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
@@ -311,4 +329,5 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``v11_release.rst``, ``e04_clear_eco.rst``, ``v12_release.rst``,
 ``e06_held_nets.rst`` (runs E06 and E07), ``v13_release.rst``,
 ``e08_released_nets.rst``, ``v14_release.rst``, ``d1_spare_blockages.rst``,
-``v15_release.rst`` and ``v16_release.rst`` (with run V17).
+``v15_release.rst``, ``v16_release.rst`` (with run V17),
+``d3_gate_lead_fill.rst`` and ``v18_release.rst``.

@@ -13,7 +13,7 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.3](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.3 without fill, from run
-V16 at commit 1b25a0b, made by `make layout-image` inside `make signoff`.
+V18 at commit e803ed4, made by `make layout-image` inside `make signoff`.
 The wiring of release 1.2's alarm-clear change on 1.1's layout, from run
 V14 at commit 98783c2, is drawn below, 200 um around the alarm
 registers, over the cells' diffusion and poly.
@@ -29,7 +29,7 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
-| 1.3, new base layers with 1.2's change in the RTL | 1b25a0b | run V16: SIGNOFF FAIL, 28 passed, `crossings` failed (the new in-use register unlisted, mended in c382c7e); `make signoff` also failed on the ECO rehearsal and the project's clock check | not reached | 31.84 mW (V16) |
+| 1.3, new base layers with 1.2's change in the RTL and the pointer, reset and fill mends | e803ed4 (bench cfd8feb, fill 63e8aae) | run V18: SIGNOFF PASS, 29 passed, on the GDS filled again by hand; `make signoff` failed on the ECO rehearsal and the comparison's reference | SIGNOFF PASS, 30 passed, run V18, on the same GDS | 31.40 mW (V18) |
 
 Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
 1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
@@ -47,16 +47,18 @@ builds 1.1's layout, its recorded sums, the alarm-clear change on spare
 cells and both levels' sign-off; its patch, ECO level and change flow
 are kept at that commit. In the main line, `make signoff` builds release
 1.3: its layout, the sums, the ECO rehearsal, the project's checks, the
-sign-off and the hand-off. The figures for 1.3 below come from run V16
-at commit 1b25a0b unless another run is named.
+sign-off and the hand-off. The figures for 1.3 below come from run V18
+unless another run is named. The project's own Activ, GatPoly, Metal2
+and Metal3 fill that the kit's fill replaced (`flow/gds_fill.py`) is
+kept at commit bb59b74 and at the release commits above.
 
 ## Release 1.3 status
 
 Release 1.3 is a new base layout (plan section 15). The main line's
 sources take release 1.2's alarm-clear change, so `ALARM_EVENT` bits 0 to
 3 are set on the clear of their alarm as well as on its raise, and the
-chip is built and signed off as one level again, `mayfly_tsi`. Function,
-ports, pinout, outline, floorplan, macros, modes, clocks and budgets are
+chip is built and signed off as one level again, `mayfly_tsi`. Ports,
+pinout, outline, floorplan, macros, modes, clocks and budgets are
 release 1.2's. The layout mends what the two metal changes showed:
 
 - Spares ready for the next metal change. The spare groups stand on a
@@ -69,149 +71,141 @@ release 1.2's. The layout mends what the two metal changes showed:
 - The host register read. The read multiplexer of `regs` takes a one-hot
   select decoded from the SPI bridge's held address and registered at
   the edge that loads `host_addr`, reads `CONTROL` from a copy of its
-  own beside it, and takes the tributary read's in-use term (tributaries
-  above the 63rd read as 0 in TU-12 mode) from a register loaded at the
-  same edge. The read keeps its sample cycle (specification section
-  8.4).
+  own beside it, and takes the tributary read's in-use term from a
+  register loaded at the same edge. The read keeps its sample cycle
+  (specification section 8.4).
 
-Run V16 (`runs/v16_release.rst`) is the latest release run: one `make
-signoff` of commit 1b25a0b in a fresh clone with an empty build folder.
-`make signoff` failed, on three items:
+Three faults found after run V16 are mended in the same layout:
 
-- The ECO rehearsal: the router left one short between two edited nets
-  at the input of an untaken spare (`spare_06_04_nor1`), whose output
-  blockage left too little room round its inputs. Commit c382c7e lifts
-  those outputs' blockages while a change is routed and makes them again
-  afterwards; with it, the same rehearsal on V16's base passed (0 nets
-  released, `check_eco_nets` PASS, base-layer XOR empty). That is the
-  mended flow on V16's base, not a release run.
-- Sign-off's `crossings` (25 of 27): the new in-use register, loaded
-  from the bridge's held address, was not named in the SPI crossing's
-  entry. Commit c382c7e names it; `crossings` on V16's netlist with the
-  amended entry passed.
-- The project's clock check: one gated register 0.377 ns from the core
-  clock's mean at slow (limit 0.30), and two macros leading their
-  registers by 0.487 and 0.475 ns (planned 0.50 to 0.90). The gate tree
-  came 0.288 ns behind the ungated registers on the routed layout and the
-  repair rounds' trim could bring it only to 0.133 ns; the latest
-  registers hang under one level-1 branch of the gate tree, fed over a
-  single net from the gate root at the core's north edge. Not mended.
+- Pointer interpretation. The STS-1/AU-4 and VT1.5/TU-12 pointer
+  interpreters count every in-range word with normal NDF that differs
+  from the active pointer toward the three consecutive equal words, also
+  where it reads as an increment or decrement, and accept the third ahead
+  of the justification (ITU-T G.707, section 8.1.7, rule 2; specification
+  sections 3.2 and 3.9). Before, one false enabled NDF could leave a path
+  on a wrong pointer that the true word never replaced. The bench run
+  `false_pointer` fails on the old RTL.
+- Assertions across a short reset. The framer bank's slot-order
+  assertions and the connection controller's request spacing assertion
+  wait until `rst_n` has been high at the five edges they look back
+  over, so a legal `rst_n` pulse shorter than one core cycle no longer
+  stops them (integration notes section 4.1). The synthesized design is
+  unchanged. The bench run `short_reset` fails on the old RTL.
+- Fill. The merged GDS takes the kit's own fill macros, Activ and
+  GatPoly, Metal1 to Metal5 and the top metals, in the order of the
+  kit's `filler.py` (`flow/kit_fill.py`). The kit's metal fill runs with
+  its distance between fill squares set to 0.6 um on Metal2 and Metal3,
+  a value its own options dialog takes (down to 0.42 um); at its batch
+  defaults of 1.5 and 2.0 um the core's 800 um windows stayed at 21.3
+  to 24.5% against the 25% of M2Fil.h and M3Fil.h (run D3,
+  `runs/d3_gate_lead_fill.rst`). The kit's fill takes about 24 minutes
+  and 17 GB for each GDS, against about 5 minutes for the project's own
+  Activ, GatPoly, Metal2 and Metal3 fill that it replaces.
 
-Release 1.3 is therefore not signed off, and release 1.2 stays the
-signed-off release. Run V17, one `make signoff` of commit c382c7e,
-started at 15:29 and was in its repair rounds when this was written; its
-base has V16's inputs, so the clock check is expected to fail again, and
-its results are not in this repository.
+The clock-tree stage now hangs the gate tree's top level from a buffer at
+the middle of its level-1 buffers and, after the repair, takes delay
+cells out ahead of the gate root until the gated registers lead by about
+the lag that routing adds (aim 0.35 ns on estimated wires).
 
-Closed (run V16 unless named):
+Run V18 (`runs/v18_release.rst`) is the latest release run: one `make
+signoff` of commit e803ed4 in a fresh clone with an empty build folder,
+fast-forwarded during routing to cfd8feb (testbench and verification
+document only). Two steps were made by hand, and the record says so:
+the base's GDS, filled at the kit's batch distances, was filled again
+from V18's own merged GDS with commit 63e8aae's `flow/kit_fill.py`, and
+the whole sign-off and the release bars were run again on it with the
+recipe's own commands. Its results:
 
-- Shift-mode output budget of `spi_miso` at slow: +0.188 ns (V15
-  -0.038 ns); sign-off's `slack` 63 of 63. In V15 the clock-tree
-  stage's balance put a delay cell ahead of both register trees for a
-  gate tree that trailed by 0.039 ns, and the whole core tree came 0.5
-  ns later; that stage now leaves a trail under 0.15 ns as it is, and
-  V16's core registers arrive at a mean of 2.437 ns at slow (1.1 2.288,
-  V15 2.792 ns).
-- The host read is out of the ten worst setup endpoints at slow. The
-  worst class is the framer bank's code register into the framer
-  context memory's data register, +0.481 ns (`make report-endpoints`).
-  The third attempt at this target: a registered select (D1: read still
-  worst at +0.181 ns), a `CONTROL` copy (V15: third at +0.805 ns), the
-  registered in-use term (V16: out of the ten).
-- The base sums: full SHA-256 of `eco.odb` (6b95ac9cf6e5716f...) and
-  `eco_merged.gds` (53799e46a40a72bb...) in `build/mayfly_tsi/base.sha256`,
-  given in full in the run's record. Global routing's database is left
-  out, since its bytes differ between builds while every later stage
-  repeats (runs G02 and V11); its cause was not looked for again.
-- The spares on the final database: 1,272 of 1,272 unused, 6.33% of cell
-  area; every cell within 135.1 um of the farthest spare of some group
-  (release 1.1: 164.9 um the same way); all 2,544 group members FIRM at
-  their legalized place and orientation; every unused output free of
-  other nets' Metal2 closer than one Metal2 spacing and every tie net
-  whole (`check_spare_access.py`, which fails on release 1.1's layout with
-  348 outputs under 369 nets).
-- The project checks other than the clock check: floorplan (52.9% after
-  placement), utilization 56.9% routed, decap 71.0%, clock-pin slew
-  0.113 ns worst at typical, routing layers; scan shift through all 8
-  chains, four-state reset and MBIST clean and with a stuck bit on the
-  final netlist; scan-shift power 31.74 mW at 25 MHz and typical; the
-  lockstep comparison with release 1.0 and both alarm changes, 9 of 9
-  runs.
-- V16's whole sign-off with `--record`: SIGNOFF FAIL, 28 checks passed
-  and `crossings` failed (above). Passed: lock, design, size, structure,
-  placement, antenna, equiv, parasitics, electrical, slack (setup
-  +0.188 ns, hold +0.045 ns), corners, constrained, clocks, exceptions,
-  sdc, routing, lvs, grid, bench, coverage, power, macros, gatesim, ir
-  (0.391% on VDD, 0.384% on VSS), drc, rtl, mutants (26 of 30, 20 of 20),
-  goals. Workload power 31.84 mW at typical (goal 36.4 mW): clock network
-  13.53, sequential 7.51, macros 5.76, pads 3.58, combinational 1.46 mW
-  (1.2: 12.46, 7.37, 5.76, 3.57, 1.46 mW). Where the clock network's
-  1.07 mW more than 1.2's lies was not compared kind by kind; by kind of
-  cell (`scripts/power_groups.py`): leaf buffers 5.56, upper tree
-  4.68, gate tree 1.91, clock gates 0.66, dummy loads 0.66, gated leaf
-  buffers 0.06 mW.
-- The main line's function at commit 1b25a0b (CI's run): the bench
-  passes all nine runs, `alarm_clear` among them, coverage 99.83% of
-  lines and 99.61% of branches, mutants 26 of 30 and 20 of 20 in control
-  logic, and the lockstep comparison with release 1.0 and both alarm
-  changes passes 9 of 9 runs.
-- The ECO rehearsal passed inside run V15's `make signoff`, on V15's
-  base, and with commit c382c7e's flow on V16's base.
+- The whole sign-off with `--record` on the refilled GDS: SIGNOFF PASS,
+  29 checks passed (lock, design, size, structure, antenna, placement,
+  equiv, crossings 27 of 27, parasitics, electrical, corners, slack 63
+  of 63, lvs, constrained, clocks, sdc, exceptions, grid, power,
+  routing, ir, bench, coverage, macros, gatesim, drc, rtl, mutants,
+  goals). Setup +0.053 ns at slow in shift mode (`spi_miso`'s output
+  budget; V16 +0.188 ns) and +0.747 ns in function mode, hold +0.047 ns
+  at fast, IR drop 0.358% on VDD and 0.357% on VSS, DRC clean with the
+  kit's fill. Workload power 31.40 mW at typical (goal 36.4 mW): clock
+  network 13.11, sequential 7.51, macros 5.76, pads 3.57, combinational
+  1.46 mW (1.2: 12.46, 7.37, 5.76, 3.57, 1.46 mW). The release bars (`--release`) then
+  passed with `signoff/pending` empty: SIGNOFF PASS, 30 checks, the
+  record 16 of 16.
+- The project's checks: floorplan, utilization (56.7% routed), decap
+  (70.9%), clocks (every core register within 0.253 ns of the mean at
+  slow, arrivals 1.969 to 2.443 ns, SRAM leads 0.590 to 0.835 ns),
+  routing layers, spares (reach 136.2 um, 6.39%, FIRM, outputs free)
+  pass; scan shift through all 8 chains, four-state reset and MBIST pass
+  on the final netlist; scan-shift power 31.60 mW at 25 MHz and typical.
+- The host read is out of the ten worst setup endpoints at slow; the
+  worst class is the framer context memory's read data into its write
+  data register, +0.747 ns (`make report-endpoints`).
+- Bench, mutants and coverage of the sign-off: every run passes (11 runs,
+  `false_pointer` and `short_reset` among them), mutants 26 of 30 and 20
+  of 20 in control logic, coverage 99.83% of lines and 99.61% of
+  branches (release 1.2's patched level: 26 of 30, 19 of 20, 99.83%,
+  99.61%).
+
+`make signoff` itself failed, on two items:
+
+- The ECO rehearsal: the router left one Metal2 spacing violation between
+  an edited net and a held base net (`u_core.u_dm_a2.dout[2]`) beside the
+  input of an untaken spare (`spare_06_07_nand1`). The spares' blockages
+  keep only their outputs free, so a base wire can pass an untaken
+  spare's input. V16's rehearsal failed at an untaken spare's inputs as
+  well. Not mended.
+- The lockstep comparison with release 1.0 passed 10 of 11 runs: its
+  reference had not taken the assertion mend, and stopped in
+  `short_reset`. Commit 7f148aa mends the reference; the comparison then
+  passes 11 of 11 runs (scratch clone of 7f148aa).
+
+Release 1.2 therefore stays the signed-off release: V18's layout passes
+sign-off and the release bars only with the two steps by hand, and the
+release run as one `make signoff` has not passed.
 
 Open:
 
-- The project's clock check on V16's layout (above). Where the gate
-  tree's lag after routing comes from is traced to its level-1 net; the
-  fix (a gate root at the middle of its level-1 buffers, or a buffer for
-  each level-1 branch, and an aim at the clock-tree stage that allows
-  for the routed lag of 0.17 to 0.30 ns seen in four builds) was tried
-  in development build D2 (branch `clock-gate-tree`, not in the main
-  line): the top buffer narrowed the gated registers' spread (2.229 to
-  2.759 ns after the first repair round, V16 2.223 to 2.833), but the
-  gate tree was again 0.130 ns behind after routing, with no cell left to
-  size ahead of its root (`runs/v16_release.rst`, section 6). Two macros' leads are below the plan: routing took
-  about 0.2 ns off them, and the trim had no faster size step left.
-- A release run that passes: V16 failed on the three items above; V17
-  of commit c382c7e is expected to fail the clock check.
-- The rehearsal's own-cell exemption rests on the router. The release
-  test never releases a net of the new pin's own cell (a taken spare's
-  tie net), since those run beside the pin by design. On run D1's routed
-  layout the rehearsal ended with 2 Metal2 spacing markers between such
-  a held tie net and an edited net (`spare_11_10_tie2_lo` against
-  `spare_11_10_tie7_lo`, `spare_06_07_tie0_lo` against
-  `spare_06_07_tie3_lo`) and failed; on V15's layout it passed, and on
-  V16's it passed with commit c382c7e's flow.
+- A release run that passes as one `make signoff` from a clean checkout:
+  V18 needed the fill made again and the sign-off run again by hand, and
+  failed on the rehearsal and the comparison's reference. The main line
+  at this commit has the fill and the reference mended; its `make
+  signoff` would rebuild V18's layout from the clock-tree stage on (the
+  stage's stamp covers `flow/backend.mk`), which was not run.
+- The rehearsal's access to untaken spares' inputs (above), and its
+  own-cell exemption, which rests on the router (run D1's layout failed
+  with 2 Metal2 markers between held tie nets and edited nets).
 - The rehearsal's sums cover the final database and merged GDS; the
   base's DEF and filled GDS, which it also reads, are not under them.
 - No tag marks a release.
 
 ## Release 1.3 targets
 
-Figures below are from run V16, at commit 1b25a0b, on its final database
-(`build/mayfly_tsi/eco.odb`), unless another run is named. V16 is not a
-passing release run, so this table states where 1.3 stands, not a
-signed-off release.
+Figures below are from run V18, at commit e803ed4 (cfd8feb for the
+bench), on its final database (`build/mayfly_tsi/eco.odb`) and its GDS
+filled again by commit 63e8aae's fill, unless another run is named.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Alarm-clear change in the main line | RTL, specification, interface, model, bench and reference carry it; one level | all carry it; `mayfly_tsi` alone | commit 1b25a0b | met |
-| Bench | nine runs, `alarm_clear` among them | 9 of 9 pass | CI of 1b25a0b, V16 `bench` | met |
-| Lockstep comparison with release 1.0 and both alarm changes | every run | 9 of 9 | V16, `make compare-1.0` | met |
-| Mutants and coverage | no lower than 1.2's patched level (26 of 30, 19 of 20, 99.83%, 99.61%) | 26 of 30, 20 of 20, 99.83% of lines, 99.61% of branches | CI of 1b25a0b | met |
-| Spares FIRM after legalization | no spare moved or flipped | 2,544 of 2,544 at their recorded place and orientation | V16, `make check-spares` | met |
-| Spare outputs free | no other net's Metal2 in any unused output's window; tie nets whole | 1,272 free, 1,272 tie nets whole; fails on 1.1's layout (348 outputs, 369 nets) | V16, `make check-spare-access` | met |
-| Spare reach | every cell within 150 um of the farther spare of each kind in some group | 135.1 um | V16, `make check-spares` | met |
-| Spare area | at least 2% of cell area | 6.33% | V16, `make check-spares` | met |
-| ECO rehearsal in the release build | no net released, `check_eco_nets` PASS, every net whole, base-layer XOR empty | FAIL in V16 (one short between two edited nets); with commit c382c7e's flow on V16's base: 0 released, PASS, XOR empty | V16; scratch run on V16's base | missed in the release run |
-| Host read out of the ten worst setup endpoints at slow | none of the ten | none; worst +0.481 ns (framer bank into framer context memory) | V16, `make report-endpoints` | met |
-| Clock checks with their limits | every register within 0.30 ns of the mean at slow; SRAM leads 0.50 to 0.90 ns | 0.377 ns (gated register); leads of 0.487 and 0.475 ns on two macros | V16, `make check-backend` (`scripts/check_clocks.tcl`) | missed |
-| Clock span beside 1.0 and 1.2 | given | 2.146 to 2.814 ns, 0.377 ns from the mean (1.0: 2.016 to 2.488, 0.246; 1.2: 2.016 to 2.498, 0.272) | V16 | given |
-| Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v16_release.rst` | V16, `make base-sums` | met |
-| Setup in every mode at slow | sign-off `slack` | 63 of 63; shift `spi_miso` +0.188 ns | V16 `slack` | met |
-| Hold at slow and fast | sign-off `slack` | 63 of 63; +0.045 ns worst at fast (project report) | V16 | met |
-| Workload power, typical | at most 36.4 mW | 31.84 mW (clock network 13.53 against 1.2's 12.46 mW); `power` 5 of 5 | V16 `power`, `goals` | met |
-| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | SIGNOFF FAIL, 28 passed, `crossings` 25 of 27; the mended entry passes `crossings` on V16's netlist; release bars not run | V16 | missed |
-| Release run | one `make signoff` from a clean checkout | V16 failed (rehearsal, crossings, clock check) | V16 | missed |
+| Alarm-clear change in the main line | RTL, specification, interface, model, bench and reference carry it; one level | all carry it; `mayfly_tsi` alone | main line | met |
+| Pointer rule 2 of ITU-T G.707, section 8.1.7 | true pointer back at its third word after a false NDF, data correct after | `false_pointer` passes; fails on the old RTL | V18 `bench` | met |
+| Assertions hold after a legal short `rst_n` pulse | no assertion failure, traffic back | `short_reset` passes; fails on the old RTL | V18 `bench` | met |
+| Fill from the PDK | the kit's fill, DRC signed off on it | the kit's three fill macros, Metal2 and Metal3 distance 0.6 um by the kit's own option; `drc` 3 of 3, every density window met (run D3 at the batch distances: 5 windows under 25%) | V18 `drc` | met |
+| Bench | every run passes | 11 of 11 runs | V18 `bench` | met |
+| Lockstep comparison with release 1.0 and both alarm changes | every run | 10 of 11 in V18 (the reference's assertion unmended); 11 of 11 at commit 7f148aa | V18, scratch clone | met at 7f148aa |
+| Mutants and coverage | no lower than 1.2's patched level (26 of 30, 19 of 20, 99.83%, 99.61%) | 26 of 30, 20 of 20, 99.83% of lines, 99.61% of branches | V18 `mutants`, `coverage` | met |
+| Spares FIRM after legalization | no spare moved or flipped | 2,544 of 2,544 at their recorded place and orientation | V18, `make check-spares` | met |
+| Spare outputs free | no other net's Metal2 in any unused output's window; tie nets whole | 1,272 free, 1,272 tie nets whole | V18, `make check-spare-access` | met |
+| Spare reach | every cell within 150 um of the farther spare of each kind in some group | 136.2 um | V18, `make check-spares` | met |
+| Spare area | at least 2% of cell area | 6.39% | V18, `make check-spares` | met |
+| ECO rehearsal in the release build | no net released, `check_eco_nets` PASS, every net whole, base-layer XOR empty | FAIL: 0 released, but the router left one Metal2 spacing violation beside an untaken spare's input | V18, `make eco-rehearsal` | missed |
+| Host read out of the ten worst setup endpoints at slow | none of the ten | none; worst +0.747 ns (framer context memory's read data into its write data register) | V18, `make report-endpoints` | met |
+| Clock checks with their limits | every register within 0.30 ns of the mean at slow; SRAM leads 0.50 to 0.90 ns | 0.253 ns; leads 0.590 to 0.835 ns; clock-pin slew 0.090 ns at typical | V18, `make check-backend` | met |
+| Clock span beside 1.0 and 1.2 | given | 1.969 to 2.443 ns, 0.253 ns from the mean (1.0: 2.016 to 2.488, 0.246; 1.2: 2.016 to 2.498, 0.272) | V18 | given |
+| Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v18_release.rst` | V18, `make base-sums` | met |
+| Setup in every mode at slow | sign-off `slack` | 63 of 63; func +0.747 ns; shift `spi_miso` +0.053 ns (project report) | V18 `slack` | met |
+| Hold at slow and fast | sign-off `slack` | +0.047 ns worst at fast (project report) | V18 | met |
+| Workload power, typical | at most 36.4 mW | 31.40 mW (clock network 13.11 against 1.2's 12.46 mW); `power` 5 of 5 | V18 `power`, `goals` | met |
+| Scan-shift power at 25 MHz, typical | given | 31.60 mW | V18, `make shift-power` | given |
+| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | SIGNOFF PASS, 29 passed; release bars SIGNOFF PASS, 30 passed, record 16 of 16; both on the GDS filled again by hand | V18 | met, with the steps by hand |
+| Release run | one `make signoff` from a clean checkout | failed on the rehearsal and, as stopped by hand, on its sign-off; the fill and the sign-off were made again by hand | V18 | missed |
 
 ## Release 1.2 status
 
@@ -582,7 +576,11 @@ floorplan and scan targets and runs the early sign-off on it. Every part
 runs to its end, and the target fails when any part fails. Scan
 stitching and the stages after placement are not built in CI.
 
-Release 1.3's CI has one bench again. `.ci/run` in a fresh clone of
+Release 1.3's CI has one bench again, of 11 runs since `false_pointer`
+and `short_reset` were added. `.ci/run` in a fresh clone of commit
+b553427 with an empty `build/` and an empty HOME passed in 18.7 minutes
+of wall time and 130 minutes of CPU time, at low priority beside a
+6-job sign-off run. `.ci/run` in a fresh clone of
 commit 1b25a0b with an empty `build/` and an empty HOME passed in 29.7
 minutes of wall time (1,781 s) and 205.8 minutes of CPU time (bench
 1,701 s, coverage 1,684 s, mutants 1,778 s). It shared the machine with
