@@ -26,10 +26,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ======================================================================
 
-# Ring in the core margin, fed by the five VDD and five VSS pads
+# Ring in the core margin, fed by the five VDD and five VSS pads. The two
+# 10 um rings run side by side around the core, so their spacing is the
+# kit's TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a
+# parallel run of more than 50 um), kept on both layers.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
-  -spacings {3.0 3.0} -core_offsets {6.0 6.0} -connect_to_pads
+  -spacings {5.0 5.0} -core_offsets {6.0 6.0} -connect_to_pads
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
