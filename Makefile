@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/mayfly_tsi.toml
 SIGNOFF := signoff run $(CONFIG)
 
-.PHONY: all lint bench function ci ci-checks check-route-layers check-spares check-spare-access shift-power report-endpoints views signoff clean
+.PHONY: all lint bench function ci ci-checks check-route-layers check-tm2-space check-spares check-spare-access shift-power report-endpoints views signoff clean
 
 all: bench
 
@@ -66,6 +66,7 @@ ci-checks:
 	  > $(CI_OUT)/ci-mutants.log 2>&1 & mutant_job=$$!; \
 	$(MAKE) compare-1.0 COMPARE_JOBS=$(CI_COMPARE_JOBS) > $(CI_OUT)/ci-compare.log 2>&1 & compare_job=$$!; \
 	trap 'kill $$function_job $$mutant_job $$compare_job 2>/dev/null' INT TERM; \
+	python3 scripts/check_tm2_wide_space.py --self-test || failed="$$failed tm2-self-test"; \
 	if $(MAKE) synth NUM_CORES=$(CI_FLOW_CORES); then \
 	  if $(MAKE) place NUM_CORES=$(CI_FLOW_CORES); then \
 	    $(MAKE) check-floorplan NUM_CORES=$(CI_FLOW_CORES) || failed="$$failed check-floorplan"; \
@@ -90,6 +91,11 @@ ci-checks:
 # count of the bond pads
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
+
+# The kit's recommended TM2.bR on the signed-off GDS, which the sign-off's
+# drc leaves out; its self-test runs in CI
+check-tm2-space: build/mayfly_tsi/$(GDS_SOURCE).gds
+	python3 scripts/check_tm2_wide_space.py $< mayfly_tsi
 
 # Spares left for the next metal-only change: their reach, share and
 # places, then the free access to every unused output and the tie nets
@@ -166,7 +172,8 @@ signoff:
 	  { [ -z "$$release" ] || $(SIGNOFF) -j $(SIGNOFF_JOBS) --release \
 	      --out build/signoff/mayfly_tsi_release > build/signoff/mayfly_tsi_release.log 2>&1; }; } & level_job=$$!; \
 	$(MAKE) eco-rehearsal || status=1; \
-	$(MAKE) -k check-floorplan check-backend check-route-layers check-spares check-spare-access || status=1; \
+	$(MAKE) -k check-floorplan check-backend check-route-layers check-tm2-space check-spares \
+	  check-spare-access || status=1; \
 	$(MAKE) -k scan-sim reset-sim mbist-sim SCAN_NETLIST=$(FINAL_SIM) RESET_NETLIST=$(FINAL_SIM) \
 	  MBIST_NETLIST=$(FINAL_SIM) || status=1; \
 	$(MAKE) -j 3 report-endpoints || status=1; \

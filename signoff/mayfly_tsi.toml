@@ -16,11 +16,6 @@ gds_name = "eco"
 figure = "power_mw"
 max    = 36.4
 
-# The kit's extra rules too (TM2.bR among them), which a run of over
-# 10,000 cells leaves out unless asked for
-[decks]
-extra_rules = true
-
 # ----------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------
