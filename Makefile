@@ -92,8 +92,9 @@ ci-checks:
 check-route-layers: build/mayfly_tsi/$(GDS_SOURCE).def
 	python3 scripts/check_route_layers.py $<
 
-# The kit's recommended TM2.bR on the signed-off GDS, which the sign-off's
-# drc leaves out; its self-test runs in CI
+# The kit's recommended TM2.bR on the signed-off GDS with shielding off:
+# the kit's statement, which the sign-off's drc runs, is shielded and
+# misses two wide lines side by side. Its self-test runs in CI
 check-tm2-space: build/mayfly_tsi/$(GDS_SOURCE).gds
 	python3 scripts/check_tm2_wide_space.py $< mayfly_tsi
 

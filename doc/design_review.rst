@@ -443,3 +443,23 @@ exists and passes.
      - run D3: at the kit's batch distances, five 800 um windows failed
        M2Fil.h and M3Fil.h (21.3 to 24.5%), every other rule passed. Run
        V18, at 0.6 um: ``drc`` 3 of 3 passed in its whole sign-off
+   * - R13-9
+     - The core ring's VDD and VSS rings, 10 um wide, ran 3.0 um apart on
+       TopMetal2 along the whole south and north sides, under the kit's
+       recommended TM2.bR (5.0 um beside a line wider than 5.0 um over a
+       parallel run of more than 50 um), since release 1.0. The
+       sign-off's ``drc`` runs the kit's statement of TM2.bR, whose
+       separation check is shielded and gives no marker for two wide
+       lines side by side.
+     - serious
+     - The rings stand 5.0 um apart on both top metals; the inner ring
+       keeps its 6 um from the core. ``scripts/check_tm2_wide_space.py``
+       measures TM2.bR on the signed-off GDS with shielding off, with
+       the kit's rule values.
+     - ``make check-tm2-space`` on the signed-off GDS; its self-test of
+       seven small layouts in CI
+     - run V19: 0 markers on 206 TopMetal2 polygons. On the power grid
+       stage of the 3.0 um ring (releases 1.0, 1.2 and run V18's commit,
+       the same TopMetal2 box for box): 2 markers, 3.000 um, at
+       (1095.84, 345.38) and (1095.84, 1847.02), FAIL. Those released
+       layouts keep the miss (README, known issues)

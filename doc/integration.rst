@@ -867,18 +867,24 @@ included. The bond pad has no timing view.
 12. Open items
 ==============
 
-Release 1.3 is not a signed-off release. Its latest release run, V18,
-passes the whole sign-off (SIGNOFF PASS, 29 checks) on a GDS that was
-filled again by hand with the kit's fill, but the run as one ``make
-signoff`` failed on its ECO rehearsal and on the lockstep reference's
-assertions (README, release 1.3 status). Its RTL passes every bench run
-and, with the reference mended, the lockstep comparison with release 1.0.
-The slack, scan and IR figures of this document come from run V11, on
-release 1.1's layout, and the scan-shift power from run V14, on release
-1.2's layout. V18 gives setup +0.053 ns (``spi_miso`` in shift mode),
-hold +0.047 ns, IR drop 0.358%, workload power 31.40 mW and scan-shift
-power 31.60 mW. They replace this document's figures when release 1.3 is
-signed off.
+Release 1.3 is not a signed-off release. Its latest release run, V19,
+one ``make signoff`` from a clean checkout, passes the whole sign-off
+(SIGNOFF PASS, 29 checks) on its own kit-filled GDS, and the release bars,
+but the run failed on its ECO rehearsal (README, release 1.3 status).
+Its RTL passes every bench run and the lockstep comparison with release
+1.0. The slack, scan and IR figures of this document come from run V11,
+on release 1.1's layout, and the scan-shift power from run V14, on
+release 1.2's layout. V19 gives setup +0.053 ns (``spi_miso`` in shift
+mode), hold +0.047 ns, IR drop 0.359%, workload power 31.40 mW and
+scan-shift power 31.60 mW. They replace this document's figures when
+release 1.3 is signed off.
+
+The core ring of releases 1.0, 1.1 and 1.2 breaks the kit's recommended
+TM2.bR: its VDD and VSS rings, 10 um wide, run 3.0 um apart on TopMetal2
+along the south and north sides, where the rule asks for 5.0 um (2
+markers; README, known issues). The sign-off did not show it: the kit's
+statement of the rule that it runs misses two wide lines side by side.
+Release 1.3's layout sets the rings 5.0 um apart.
 
 Release 1.2 was built by run V14, one ``make signoff`` of commit 98783c2
 from a clean checkout, which rebuilt release 1.1's layout, matched its

@@ -287,9 +287,9 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. Its
 bars are 26 of the 30 and 14 of the 20 caught, and 90% of lines and of
 branches covered. The figures of each release are given in the table
 below. Release 1.3's come from sign-off's ``coverage`` and ``mutants`` in
-run V18, with the runs ``false_pointer`` and ``short_reset`` and the
-mended pointer interpreters (coverage 2,929 s and mutants 4,023 s of a
-whole sign-off on 6 jobs), release 1.2's from the level ``mayfly_tsi_clear`` of
+run V19, with the runs ``false_pointer`` and ``short_reset`` and the
+mended pointer interpreters (coverage 2,277 s and mutants 3,180 s of a
+whole sign-off on 6 jobs; run V18 gave the same figures), release 1.2's from the level ``mayfly_tsi_clear`` of
 patched RTL and bench in run V14, equal to run V12's, and release 1.1's
 from commit 4b32b6e and run V11.
 

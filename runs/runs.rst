@@ -318,6 +318,16 @@ estimated parasitics. A dash marks a figure that the run did not produce.
      - -
      - clock check PASS (0.253 ns, leads 0.590 to 0.835 ns); rehearsal FAIL (one Metal2 spacing violation beside an untaken spare's input); whole sign-off SIGNOFF PASS (29) and release bars SIGNOFF PASS (30) on the refilled GDS; compare-1.0 10 of 11 (reference mended in 7f148aa)
 
+   * - V19
+     - release 1.3 from an empty build folder (commit 34484b0, fast-forwarded in synthesis to bf7c9ad), core ring 5.0 um apart for TM2.bR; one ``make signoff``, nothing by hand
+     - +0.747 (func, project report); +0.053 (shift, spi_miso)
+     - 0
+     - +0.047 (fast)
+     - -
+     - drc 3 of 3; TM2.bR 0 markers (make check-tm2-space after make signoff)
+     - -
+     - whole sign-off SIGNOFF PASS (29) inside make signoff; release bars SIGNOFF PASS (30), record 16 of 16; rehearsal FAIL (the same Metal2 spacing violation as V18); project checks and compare-1.0 11 of 11 pass; figures as V18's but setup 0.05312 ns and IR 0.359% on VDD
+
 The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``b01_clock_tree.rst``, ``b02_first_route.rst``, ``b03_first_signoff.rst``,
 ``b04_rebuild.rst``, ``b05_eco.rst``, ``b07_rebuild.rst``,
@@ -330,4 +340,4 @@ The records are ``p01_first_placement.rst``, ``p02_placement.rst``,
 ``e06_held_nets.rst`` (runs E06 and E07), ``v13_release.rst``,
 ``e08_released_nets.rst``, ``v14_release.rst``, ``d1_spare_blockages.rst``,
 ``v15_release.rst``, ``v16_release.rst`` (with run V17),
-``d3_gate_lead_fill.rst`` and ``v18_release.rst``.
+``d3_gate_lead_fill.rst``, ``v18_release.rst`` and ``v19_release.rst``.

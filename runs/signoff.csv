@@ -9,7 +9,7 @@ mayfly_tsi,hold_slack_ns,0.046941
 mayfly_tsi,max_delays_ns,108.587
 mayfly_tsi,period_ns,8.5734
 mayfly_tsi,power_mw,31.4032
-mayfly_tsi,setup_slack_ns,0.053149
+mayfly_tsi,setup_slack_ns,0.05312
 mayfly_tsi,synth_cells,21032
 mayfly_tsi,timed_endpoints,42239
 mayfly_tsi,wire_length_um,1.70714e+06

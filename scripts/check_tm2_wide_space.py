@@ -10,12 +10,11 @@ is wider than TM2_bR_w, over a parallel run of more than TM2_bR_cr, are
 at least TM2_bR apart; not checked within IND. The three values are read
 from the kit's DRC rule values (sg13g2_tech_default.json) at run time.
 
-The sign-off's drc leaves the kit's recommended rules out, and the kit's
-own TM2.bR statement finds no pair of lines at all (its separation check
-between TopMetal2 and its wide part is shielded by the wide lines' own
-edges: two 10 um lines 3 um apart over 200 um give no marker; see
---self-test). Here the wide part is measured against all of TopMetal2
-with shielding off, which finds that pair.
+The sign-off's drc runs the kit's statement of TM2.bR, a separation
+check of TopMetal2 against its wide part that is shielded (KLayout's
+default): two 10 um lines 3 um apart over 200 um give it no marker, and
+with shielding off it finds them. Here the wide part is measured against
+all of TopMetal2 with shielding off (see --self-test).
 
 Reads TopMetal2 drawing (134/0) and IND (27/0) of the top cell with its
 whole hierarchy; fill is on its own datatype and is not read. Prints

@@ -13,7 +13,7 @@ core clock and 14 SRAM macros.
 ![Routed layout of release 1.3](doc/layout_routed.png)
 
 The picture is the merged layout of release 1.3 without fill, from run
-V18 at commit e803ed4, made by `make layout-image` inside `make signoff`.
+V19 at commit bf7c9ad, made by `make layout-image` inside `make signoff`.
 The wiring of release 1.2's alarm-clear change on 1.1's layout, from run
 V14 at commit 98783c2, is drawn below, 200 um around the alarm
 registers, over the cells' diffusion and poly.
@@ -29,7 +29,7 @@ The table gives each release with its commit and verdicts.
 | 1.0, frozen layout with the alarm ECO | b328167 | SIGNOFF PASS on both levels (28 and 29 checks), run C01 | SIGNOFF PASS (29 and 30 checks) | 48.61 mW |
 | 1.1, clock gating | 904b71c | SIGNOFF PASS, 29 passed, run V11 | SIGNOFF PASS, 30 passed, run V11 | 30.62 mW |
 | 1.2, alarm-clear events, metal-only on 1.1 | 98783c2 | SIGNOFF PASS on both levels, `mayfly_tsi` 29 and `mayfly_tsi_clear` 30 passed, run V14 | SIGNOFF PASS on both levels (30 and 31 passed), run V14 | 30.63 mW |
-| 1.3, new base layers with 1.2's change in the RTL and the pointer, reset and fill mends | e803ed4 (bench cfd8feb, fill 63e8aae) | run V18: SIGNOFF PASS, 29 passed, on the GDS filled again by hand; `make signoff` failed on the ECO rehearsal and the comparison's reference | SIGNOFF PASS, 30 passed, run V18, on the same GDS | 31.40 mW (V18) |
+| 1.3, new base layers with 1.2's change in the RTL, the pointer, reset and fill mends and the core ring at TM2.bR | bf7c9ad | run V19: SIGNOFF PASS, 29 passed, inside one `make signoff`, which failed on the ECO rehearsal | SIGNOFF PASS, 30 passed, record 16 of 16, run V19, inside the same `make signoff` | 31.40 mW (V19) |
 
 Release 1.2 is the signed-off release while 1.3 is open. Releases 1.0,
 1.1 and 1.2 are rebuilt from their commits, each in a clean checkout
@@ -47,10 +47,29 @@ builds 1.1's layout, its recorded sums, the alarm-clear change on spare
 cells and both levels' sign-off; its patch, ECO level and change flow
 are kept at that commit. In the main line, `make signoff` builds release
 1.3: its layout, the sums, the ECO rehearsal, the project's checks, the
-sign-off and the hand-off. The figures for 1.3 below come from run V18
+sign-off and the hand-off. The figures for 1.3 below come from run V19
 unless another run is named. The project's own Activ, GatPoly, Metal2
 and Metal3 fill that the kit's fill replaced (`flow/gds_fill.py`) is
 kept at commit bb59b74 and at the release commits above.
+
+## Known issues
+
+Misses that the sign-off did not show in a released layout or a release
+run's layout, by the name of the item that shows them:
+
+| Item | Releases | Figure | State |
+|---|---|---|---|
+| `mayfly_tsi:drc:rule/TM2.bR` (the kit's recommended TM2.bR: 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um) | 1.0, 1.1, 1.2 and run V18's layout of 1.3 | 2 markers, the VDD and VSS rings 3.000 um apart along the whole south and north sides, at (1095.84, 345.38) and (1095.84, 1847.02) | missed in those layouts, which are not built again; met in the main line (5.0 um apart, 0 markers in run V19) |
+
+The sign-off's `drc` runs the kit's deck with its recommended rules,
+TM2.bR among them, but the kit's statement of TM2.bR gives no marker for
+two wide lines side by side: its separation check is shielded
+(KLayout's default), and the same statement with `transparent` finds
+the pair. `make check-tm2-space` (`scripts/check_tm2_wide_space.py`)
+measures the rule with shielding off, beside the sign-off.
+The figures come from `scripts/check_tm2_wide_space.py` on the power
+grid stage of commits bf3a5b7, b328167 and 98783c2, whose TopMetal2 is
+the same box for box (`runs/v19_release.rst`, section 3).
 
 ## Release 1.3 status
 
@@ -75,7 +94,7 @@ release 1.2's. The layout mends what the two metal changes showed:
   register loaded at the same edge. The read keeps its sample cycle
   (specification section 8.4).
 
-Three faults found after run V16 are mended in the same layout:
+Four faults found after runs V16 and V18 are mended in the same layout:
 
 - Pointer interpretation. The STS-1/AU-4 and VT1.5/TU-12 pointer
   interpreters count every in-range word with normal NDF that differs
@@ -91,6 +110,9 @@ Three faults found after run V16 are mended in the same layout:
   over, so a legal `rst_n` pulse shorter than one core cycle no longer
   stops them (integration notes section 4.1). The synthesized design is
   unchanged. The bench run `short_reset` fails on the old RTL.
+- Core ring. The VDD and VSS rings on TopMetal1 and TopMetal2 stand
+  5.0 um apart (3.0 um since release 1.0), the kit's TM2.bR beside
+  their 10 um width; the inner ring keeps its 6 um from the core.
 - Fill. The merged GDS takes the kit's own fill macros, Activ and
   GatPoly, Metal1 to Metal5 and the top metals, in the order of the
   kit's `filler.py` (`flow/kit_fill.py`). The kit's metal fill runs with
@@ -107,105 +129,110 @@ the middle of its level-1 buffers and, after the repair, takes delay
 cells out ahead of the gate root until the gated registers lead by about
 the lag that routing adds (aim 0.35 ns on estimated wires).
 
-Run V18 (`runs/v18_release.rst`) is the latest release run: one `make
-signoff` of commit e803ed4 in a fresh clone with an empty build folder,
-fast-forwarded during routing to cfd8feb (testbench and verification
-document only). Two steps were made by hand, and the record says so:
-the base's GDS, filled at the kit's batch distances, was filled again
-from V18's own merged GDS with commit 63e8aae's `flow/kit_fill.py`, and
-the whole sign-off and the release bars were run again on it with the
-recipe's own commands. Its results:
+Run V19 (`runs/v19_release.rst`) is the latest release run: one `make
+signoff` in a fresh clone with an empty build folder, started at commit
+34484b0 and fast-forwarded during synthesis to bf7c9ad (the TM2.bR
+check and the sign-off configuration as before 34484b0; no layout stage
+reads either). Nothing was made again by hand. Its results:
 
-- The whole sign-off with `--record` on the refilled GDS: SIGNOFF PASS,
-  29 checks passed (lock, design, size, structure, antenna, placement,
-  equiv, crossings 27 of 27, parasitics, electrical, corners, slack 63
-  of 63, lvs, constrained, clocks, sdc, exceptions, grid, power,
-  routing, ir, bench, coverage, macros, gatesim, drc, rtl, mutants,
-  goals). Setup +0.053 ns at slow in shift mode (`spi_miso`'s output
-  budget; V16 +0.188 ns) and +0.747 ns in function mode, hold +0.047 ns
-  at fast, IR drop 0.358% on VDD and 0.357% on VSS, DRC clean with the
-  kit's fill. Workload power 31.40 mW at typical (goal 36.4 mW): clock
-  network 13.11, sequential 7.51, macros 5.76, pads 3.57, combinational
-  1.46 mW (1.2: 12.46, 7.37, 5.76, 3.57, 1.46 mW). The release bars (`--release`) then
-  passed with `signoff/pending` empty: SIGNOFF PASS, 30 checks, the
-  record 16 of 16.
+- The whole sign-off with `--record`, inside `make signoff` on the
+  base's own kit-filled GDS: SIGNOFF PASS, 29 checks passed (lock,
+  design, size, structure, antenna, placement, equiv, crossings 27 of
+  27, parasitics, electrical, corners, slack 63 of 63, lvs, constrained,
+  clocks, sdc, exceptions, grid, power, routing, ir, bench, coverage,
+  macros, gatesim, drc, rtl, mutants, goals). Setup +0.053 ns at slow in
+  shift mode (`spi_miso`'s output budget) and +0.747 ns in function
+  mode, hold +0.047 ns at fast, IR drop 0.359% on VDD and 0.357% on VSS,
+  DRC clean with the kit's fill. Workload power 31.40 mW at typical
+  (goal 36.4 mW): clock network 13.11, sequential 7.51, macros 5.76,
+  pads 3.57, combinational 1.46 mW (1.2: 12.46, 7.37, 5.76, 3.57, 1.46
+  mW). The release bars (`--release`) then passed inside the same `make
+  signoff` with `signoff/pending` empty: SIGNOFF PASS, 30 checks, the
+  record 16 of 16 (their `drc` leaves the kit's extra rules out, as at a
+  release of over 10,000 cells).
+- TM2.bR: `scripts/check_tm2_wide_space.py` on the signed-off GDS
+  passes, 0 markers on 206 TopMetal2 polygons (by `make
+  check-tm2-space` in the same clone after `make signoff` ended, since
+  the running `make signoff` had read its recipe before the target was
+  added). The same script gives the two markers of the known issue on
+  the previous ring and fails.
 - The project's checks: floorplan, utilization (56.7% routed), decap
   (70.9%), clocks (every core register within 0.253 ns of the mean at
   slow, arrivals 1.969 to 2.443 ns, SRAM leads 0.590 to 0.835 ns),
   routing layers, spares (reach 136.2 um, 6.39%, FIRM, outputs free)
   pass; scan shift through all 8 chains, four-state reset and MBIST pass
-  on the final netlist; scan-shift power 31.60 mW at 25 MHz and typical.
+  on the final netlist; scan-shift power 31.60 mW at 25 MHz and typical;
+  the lockstep comparison with release 1.0 passes 11 of 11 runs. These
+  figures equal run V18's; of the sign-off's, only the setup slack
+  (0.053149 to 0.05312 ns) and the IR drop on VDD (0.358 to 0.359%)
+  differ.
 - The host read is out of the ten worst setup endpoints at slow; the
   worst class is the framer context memory's read data into its write
   data register, +0.747 ns (`make report-endpoints`).
-- Bench, mutants and coverage of the sign-off: every run passes (11 runs,
-  `false_pointer` and `short_reset` among them), mutants 26 of 30 and 20
-  of 20 in control logic, coverage 99.83% of lines and 99.61% of
-  branches (release 1.2's patched level: 26 of 30, 19 of 20, 99.83%,
-  99.61%).
+- Bench, mutants and coverage of the sign-off: every run passes (11
+  runs), mutants 26 of 30 and 20 of 20 in control logic, coverage 99.83%
+  of lines and 99.61% of branches (release 1.2's patched level: 26 of
+  30, 19 of 20, 99.83%, 99.61%).
 
-`make signoff` itself failed, on two items:
+`make signoff` itself failed, on one item: the ECO rehearsal. The router
+left one Metal2 spacing violation between an edited net and a held base
+net (`u_core.u_dm_a2.dout[2]`) beside the input of an untaken spare
+(`spare_06_07_nand1`), the same as in run V18. The spares' blockages
+keep only their outputs free, so a base wire can pass an untaken
+spare's input. Not mended.
 
-- The ECO rehearsal: the router left one Metal2 spacing violation between
-  an edited net and a held base net (`u_core.u_dm_a2.dout[2]`) beside the
-  input of an untaken spare (`spare_06_07_nand1`). The spares' blockages
-  keep only their outputs free, so a base wire can pass an untaken
-  spare's input. V16's rehearsal failed at an untaken spare's inputs as
-  well. Not mended.
-- The lockstep comparison with release 1.0 passed 10 of 11 runs: its
-  reference had not taken the assertion mend, and stopped in
-  `short_reset`. Commit 7f148aa mends the reference; the comparison then
-  passes 11 of 11 runs (scratch clone of 7f148aa).
+Run V18 (`runs/v18_release.rst`), the release run before, passed the
+whole sign-off and the release bars only after its GDS was filled again
+and its sign-off run again by hand, and its layout has the ring of the
+known issue.
 
-Release 1.2 therefore stays the signed-off release: V18's layout passes
-sign-off and the release bars only with the two steps by hand, and the
-release run as one `make signoff` has not passed.
+Release 1.2 therefore stays the signed-off release: the release run as
+one `make signoff` has not passed.
 
 Open:
 
-- A release run that passes as one `make signoff` from a clean checkout:
-  V18 needed the fill made again and the sign-off run again by hand, and
-  failed on the rehearsal and the comparison's reference. The main line
-  at this commit has the fill and the reference mended; its `make
-  signoff` would rebuild V18's layout from the clock-tree stage on (the
-  stage's stamp covers `flow/backend.mk`), which was not run.
+- A release run that passes as one `make signoff` from a clean
+  checkout: V19 failed on the ECO rehearsal alone.
 - The rehearsal's access to untaken spares' inputs (above), and its
   own-cell exemption, which rests on the router (run D1's layout failed
   with 2 Metal2 markers between held tie nets and edited nets).
 - The rehearsal's sums cover the final database and merged GDS; the
   base's DEF and filled GDS, which it also reads, are not under them.
+- `make check-tm2-space` has run after a `make signoff`, not yet inside
+  one.
 - No tag marks a release.
 
 ## Release 1.3 targets
 
-Figures below are from run V18, at commit e803ed4 (cfd8feb for the
-bench), on its final database (`build/mayfly_tsi/eco.odb`) and its GDS
-filled again by commit 63e8aae's fill, unless another run is named.
+Figures below are from run V19, at commit bf7c9ad, on its final
+database (`build/mayfly_tsi/eco.odb`) and its kit-filled GDS, unless
+another run is named.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Alarm-clear change in the main line | RTL, specification, interface, model, bench and reference carry it; one level | all carry it; `mayfly_tsi` alone | main line | met |
-| Pointer rule 2 of ITU-T G.707, section 8.1.7 | true pointer back at its third word after a false NDF, data correct after | `false_pointer` passes; fails on the old RTL | V18 `bench` | met |
-| Assertions hold after a legal short `rst_n` pulse | no assertion failure, traffic back | `short_reset` passes; fails on the old RTL | V18 `bench` | met |
-| Fill from the PDK | the kit's fill, DRC signed off on it | the kit's three fill macros, Metal2 and Metal3 distance 0.6 um by the kit's own option; `drc` 3 of 3, every density window met (run D3 at the batch distances: 5 windows under 25%) | V18 `drc` | met |
-| Bench | every run passes | 11 of 11 runs | V18 `bench` | met |
-| Lockstep comparison with release 1.0 and both alarm changes | every run | 10 of 11 in V18 (the reference's assertion unmended); 11 of 11 at commit 7f148aa | V18, scratch clone | met at 7f148aa |
-| Mutants and coverage | no lower than 1.2's patched level (26 of 30, 19 of 20, 99.83%, 99.61%) | 26 of 30, 20 of 20, 99.83% of lines, 99.61% of branches | V18 `mutants`, `coverage` | met |
-| Spares FIRM after legalization | no spare moved or flipped | 2,544 of 2,544 at their recorded place and orientation | V18, `make check-spares` | met |
-| Spare outputs free | no other net's Metal2 in any unused output's window; tie nets whole | 1,272 free, 1,272 tie nets whole | V18, `make check-spare-access` | met |
-| Spare reach | every cell within 150 um of the farther spare of each kind in some group | 136.2 um | V18, `make check-spares` | met |
-| Spare area | at least 2% of cell area | 6.39% | V18, `make check-spares` | met |
-| ECO rehearsal in the release build | no net released, `check_eco_nets` PASS, every net whole, base-layer XOR empty | FAIL: 0 released, but the router left one Metal2 spacing violation beside an untaken spare's input | V18, `make eco-rehearsal` | missed |
-| Host read out of the ten worst setup endpoints at slow | none of the ten | none; worst +0.747 ns (framer context memory's read data into its write data register) | V18, `make report-endpoints` | met |
-| Clock checks with their limits | every register within 0.30 ns of the mean at slow; SRAM leads 0.50 to 0.90 ns | 0.253 ns; leads 0.590 to 0.835 ns; clock-pin slew 0.090 ns at typical | V18, `make check-backend` | met |
-| Clock span beside 1.0 and 1.2 | given | 1.969 to 2.443 ns, 0.253 ns from the mean (1.0: 2.016 to 2.488, 0.246; 1.2: 2.016 to 2.498, 0.272) | V18 | given |
-| Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v18_release.rst` | V18, `make base-sums` | met |
-| Setup in every mode at slow | sign-off `slack` | 63 of 63; func +0.747 ns; shift `spi_miso` +0.053 ns (project report) | V18 `slack` | met |
-| Hold at slow and fast | sign-off `slack` | +0.047 ns worst at fast (project report) | V18 | met |
-| Workload power, typical | at most 36.4 mW | 31.40 mW (clock network 13.11 against 1.2's 12.46 mW); `power` 5 of 5 | V18 `power`, `goals` | met |
-| Scan-shift power at 25 MHz, typical | given | 31.60 mW | V18, `make shift-power` | given |
-| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | SIGNOFF PASS, 29 passed; release bars SIGNOFF PASS, 30 passed, record 16 of 16; both on the GDS filled again by hand | V18 | met, with the steps by hand |
-| Release run | one `make signoff` from a clean checkout | failed on the rehearsal and, as stopped by hand, on its sign-off; the fill and the sign-off were made again by hand | V18 | missed |
+| Pointer rule 2 of ITU-T G.707, section 8.1.7 | true pointer back at its third word after a false NDF, data correct after | `false_pointer` passes; fails on the old RTL | V19 `bench` | met |
+| Assertions hold after a legal short `rst_n` pulse | no assertion failure, traffic back | `short_reset` passes; fails on the old RTL | V19 `bench` | met |
+| The kit's TM2.bR | 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um | 0 markers on 206 TopMetal2 polygons (V18 and releases 1.0 to 1.2: 2 markers, 3.000 um) | V19, `make check-tm2-space` after `make signoff` | met |
+| Fill from the PDK | the kit's fill, DRC signed off on it | the kit's three fill macros, Metal2 and Metal3 distance 0.6 um by the kit's own option; `drc` 3 of 3, every density window met (run D3 at the batch distances: 5 windows under 25%) | V19 `drc` | met |
+| Bench | every run passes | 11 of 11 runs | V19 `bench` | met |
+| Lockstep comparison with release 1.0 and both alarm changes | every run | 11 of 11 | V19, `make compare-1.0` | met |
+| Mutants and coverage | no lower than 1.2's patched level (26 of 30, 19 of 20, 99.83%, 99.61%) | 26 of 30, 20 of 20, 99.83% of lines, 99.61% of branches | V19 `mutants`, `coverage` | met |
+| Spares FIRM after legalization | no spare moved or flipped | 2,544 of 2,544 at their recorded place and orientation | V19, `make check-spares` | met |
+| Spare outputs free | no other net's Metal2 in any unused output's window; tie nets whole | 1,272 free, 1,272 tie nets whole | V19, `make check-spare-access` | met |
+| Spare reach | every cell within 150 um of the farther spare of each kind in some group | 136.2 um | V19, `make check-spares` | met |
+| Spare area | at least 2% of cell area | 6.39% | V19, `make check-spares` | met |
+| ECO rehearsal in the release build | no net released, `check_eco_nets` PASS, every net whole, base-layer XOR empty | FAIL: 0 released, but the router left one Metal2 spacing violation beside an untaken spare's input (as in V18) | V19, `make eco-rehearsal` | missed |
+| Host read out of the ten worst setup endpoints at slow | none of the ten | none; worst +0.747 ns (framer context memory's read data into its write data register) | V19, `make report-endpoints` | met |
+| Clock checks with their limits | every register within 0.30 ns of the mean at slow; SRAM leads 0.50 to 0.90 ns | 0.253 ns; leads 0.590 to 0.835 ns; clock-pin slew 0.090 ns at typical | V19, `make check-backend` | met |
+| Clock span beside 1.0 and 1.2 | given | 1.969 to 2.443 ns, 0.253 ns from the mean (1.0: 2.016 to 2.488, 0.246; 1.2: 2.016 to 2.498, 0.272) | V19 | given |
+| Base sums | full SHA-256 of `eco.odb` and `eco_merged.gds` | recorded in `runs/v19_release.rst` | V19, `make base-sums` | met |
+| Setup in every mode at slow | sign-off `slack` | 63 of 63; func +0.747 ns; shift `spi_miso` +0.053 ns | V19 `slack` | met |
+| Hold at slow and fast | sign-off `slack` | +0.047 ns worst at fast | V19 | met |
+| Workload power, typical | at most 36.4 mW | 31.40 mW (clock network 13.11 against 1.2's 12.46 mW); `power` 5 of 5 | V19 `power`, `goals` | met |
+| Scan-shift power at 25 MHz, typical | given | 31.60 mW | V19, `make shift-power` | given |
+| Whole sign-off and release bars | SIGNOFF PASS, then the release bars | SIGNOFF PASS, 29 passed, inside `make signoff`; release bars SIGNOFF PASS, 30 passed, record 16 of 16, in the same `make signoff` | V19 | met |
+| Release run | one `make signoff` from a clean checkout | failed on the ECO rehearsal alone; nothing made again by hand | V19 | missed |
 
 ## Release 1.2 status
 
@@ -554,6 +581,7 @@ repository.
 | `make ci-checks` | the test command of continuous integration |
 | `make gds` | clock tree, shift hold repair, SRAM input slew, the spares' output blockages, routing, fill, the three repair ECO rounds and the merged GDS |
 | `make check-backend` | utilization, decap, clock skew, insertion delay and SRAM clock lead on the repaired layout |
+| `make check-tm2-space` | the kit's recommended TM2.bR on the signed-off GDS, measured with shielding off, since the kit's statement that the sign-off's `drc` runs is shielded and misses two wide lines side by side (`scripts/check_tm2_wide_space.py`; its self-test runs in `make ci-checks`) |
 | `make check-spares`, `make check-spare-access` | the spares' reach, share and FIRM places; their outputs free of other nets' Metal2 and their tie nets whole, on a routed database (`SPARES_DB=...`) |
 | `make base-sums` | the SHA-256 sums of the final database and merged GDS, in `build/mayfly_tsi/base.sha256` |
 | `make eco-rehearsal` | the metal-only ECO flow on the final layout, in `build/eco_rehearsal`: the base checked against its sums, one spare of each kind taken in eight groups, routing with every other net held, and the checks that no net was released, only the edited nets changed and the base layers are equal |
@@ -566,18 +594,23 @@ repository.
 ## Continuous integration
 
 CI runs `.ci/run`, which checks that the tools are installed and calls
-the test command `make ci-checks`. The target starts sign-off runs in the
-background, one for lock, design, bench and coverage on 2 jobs and one
-for the mutants on 11 jobs, since a single run builds its benches one
-after another, and the lockstep comparison with release 1.0 on 2 jobs.
-Beside them it synthesizes the design, runs the flow through detailed
-placement on 2 threads, and then holds the placed database to the
-floorplan and scan targets and runs the early sign-off on it. Every part
-runs to its end, and the target fails when any part fails. Scan
-stitching and the stages after placement are not built in CI.
+the test command `make ci-checks`. The target starts sign-off runs in
+the background, one for lock, design, bench and coverage on 2 jobs and
+one for the mutants on 11 jobs, since a single run builds its benches
+one after another, and the lockstep comparison with release 1.0 on 2
+jobs. Beside them it runs the TM2.bR check's self-test, synthesizes the
+design, runs the flow through detailed placement on 2 threads, and then
+holds the placed database to the floorplan and scan targets and runs the
+early sign-off on it. Every part runs to its end, and the target fails
+when any part fails. Scan stitching and the stages after placement are
+not built in CI.
 
 Release 1.3's CI has one bench again, of 11 runs since `false_pointer`
-and `short_reset` were added. `.ci/run` in a fresh clone of commit
+and `short_reset` were added, and runs the TM2.bR check's self-test.
+`.ci/run` in a fresh clone of commit bf7c9ad with an empty `build/` and
+an empty HOME passed in 18.0 minutes of wall time (1,083 s) and 105
+minutes of CPU time, at low priority beside run V19's routing at 8
+threads. `.ci/run` in a fresh clone of commit
 b553427 with an empty `build/` and an empty HOME passed in 18.7 minutes
 of wall time and 130 minutes of CPU time, at low priority beside a
 6-job sign-off run. `.ci/run` in a fresh clone of
