@@ -610,7 +610,9 @@ and `short_reset` were added, and runs the TM2.bR check's self-test.
 `.ci/run` in a fresh clone of commit bf7c9ad with an empty `build/` and
 an empty HOME passed in 18.0 minutes of wall time (1,083 s) and 105
 minutes of CPU time, at low priority beside run V19's routing at 8
-threads. `.ci/run` in a fresh clone of commit
+threads, and the same in a fresh clone of commit 02de77a passed in 13.5
+minutes (808 s) and 96 minutes of CPU time with nothing else running.
+`.ci/run` in a fresh clone of commit
 b553427 with an empty `build/` and an empty HOME passed in 18.7 minutes
 of wall time and 130 minutes of CPU time, at low priority beside a
 6-job sign-off run. `.ci/run` in a fresh clone of
